@@ -1,0 +1,17 @@
+#!/bin/sh
+# Writes build/sim/kit_models.f: simulation models of the kit cells, pads and SRAMs that the RTL instantiates
+set -e
+root=$(pwd)
+out=${1:-$root/build/sim}
+mkdir -p "$out"
+ref=$PDK_ROOT/ihp-sg13g2/libs.ref
+yosys -q -p "read_liberty -ignore_miss_func $ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $out/kit_cells.v"
+cat > "$out/kit_models.f" <<LIST
++define+FUNCTIONAL
+$out/kit_cells.v
+$root/tb/models/sg13g2_slgcp_1.v
+$ref/sg13g2_io/verilog/sg13g2_io.v
+$ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+$ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+$ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+LIST
