@@ -1,0 +1,756 @@
+=================
+PTX specification
+=================
+
+PTX is an eight-channel parallel-transmit controller for MRI on IHP SG13G2. A host loads pulse
+envelopes and coefficients over SPI, and the scanner starts each pulse with the trigger pin. PTX then
+drives one 16-bit DAC bus for eight transmit channels and captures the coupler feedback from a matching
+ADC bus. Between pulses a correlation engine fits each channel's predistortion coefficients to the
+captured samples and writes them to the shadow coefficient bank, which is swapped in at the next pulse.
+
+The design is one flat level. The RTL top ``ptx_top`` holds the 80 pads and ``ptx_core``, and
+``ptx_core`` holds the clock and reset unit and every functional unit. The core runs at 133.3 MHz
+(7.5 ns), the converters at 50 MHz and SPI at up to 10 MHz, and the three clocks are asynchronous to
+each other. Ports, registers and the cases where requests meet are specified in *PTX interface*.
+This document covers the design behind them.
+
+
+Data flow and units
+===================
+
+A pulse flows from the envelope memories on the east side of the core to the DAC pads on the east
+edge. The feedback comes in from the ADC pads on the west edge and is written to the capture memories
+in a column against the west core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 10
+
+   * - Unit
+     - Job
+     - Scan group
+     - Gated
+   * - ``clk_rst``
+     - pad clock roots, shift phase counter, four group clock gates, test clock muxes, reset
+       synchronizers
+     - none
+     - no
+   * - ``spi_slave``
+     - SPI mode 0 shift logic and the holding registers of one request
+     - 3
+     - no
+   * - ``regs``
+     - register file, memory windows and their access rules, interrupt
+     - 3
+     - no
+   * - ``sequencer``
+     - trigger synchronizer, pulse states, frame jobs, watchdog, aborts, update control, bank swap
+     - 3
+     - no
+   * - ``env_unit``
+     - reads the envelope memories and interpolates by 1 to 64
+     - 2
+     - yes
+   * - ``rotator``
+     - complex gain and phase per channel, set by the host
+     - 2
+     - yes
+   * - ``dpd``
+     - memory-polynomial predistorter, orders 1, 3 and 5, taps 0 and 1
+     - 2
+     - yes
+   * - ``cnv_if``
+     - DAC and ADC frame timing, the two dual-clock FIFOs, fault blanking, frame parity
+     - 3 (core side), 0 (ADC side), 2 (DAC side)
+     - core side
+   * - ``feedback``
+     - mixing to baseband, half-band decimation, normalization, capture writes
+     - 0
+     - yes
+   * - ``corr_engine``
+     - LANES correlation lanes and the coefficient update
+     - 0 and 1
+     - yes
+   * - ``mbist``
+     - March C- test of the 14 memories through their BIST ports
+     - 3
+     - yes
+   * - ``env_store``, ``coef_store``, ``capture_store``
+     - the 14 SRAM macros with their read registers, port muxes and BIST compare
+     - 2, 2, 0
+     - no
+
+The drive path is ``env_unit``, ``rotator``, ``dpd`` and the DAC FIFO in ``cnv_if``. The core handles
+one channel-sample every 8 core cycles, so a frame of eight channels is a job of 64 cycles. A
+converter frame is 25 converter cycles (500 ns), which is 66.7 core cycles, so the core keeps ahead
+of the DAC with a little time to spare in every frame. Along the drive path each channel-sample
+carries a sideband tag ``{first_frame, last_frame, cap_en, cap_addr[7:0], channel[2:0]}`` (14 bits).
+The first two flags mark pulse frames 0 and S-1, ``cap_en`` is set for frames n < C and
+``cap_addr`` is n[7:0].
+
+The rotator applies the host's gain and phase for the channel, and its output u is the drive sample.
+The drive sample is written to the capture memory before predistortion, so the engine compares the
+normalized feedback z with what the host asked for. The engine never changes the rotator gain. It
+copies the gain words unchanged from the active bank to the shadow bank and fits only the six
+predistorter coefficients of each channel.
+
+The feedback IF is 1 MHz, a quarter of the 4 MS/s real sample rate per channel, so mixing is a choice
+of sign and of I or Q. The IF phase advances by 180 degrees per frame. The ADC side of ``cnv_if`` keeps
+a parity bit that toggles at every ``adc_frame`` from converter reset on, and passes it with each ADC
+frame through the FIFO, where it selects the mixer sign. Because the parity counts frames since the
+converter reset, the relation between parity and the external IF is fixed until the next converter
+reset, and the host must calibrate the NORM registers again after every converter reset.
+
+The correlation engine starts after the feedback window has closed. Each lane reads the active gain and
+coefficients of a channel, walks through the C captured samples at one product per cycle and seven
+products per sample, and writes the gain copy and six new coefficients to the shadow bank. The seventh
+product of each sample is the error energy, which the host reads as ERR_ENERGY.
+
+
+Pulse sequence
+==============
+
+The sequencer has four states: IDLE, PULSE, DRAIN and UPDATE. The trigger pin is synchronized by two
+flops and its rising edge starts a pulse from IDLE or UPDATE when CTRL.pulse_en is 1, the synchronized
+fault level is 0, the converter domain is out of reset and MBIST is not running. A trigger in UPDATE
+that starts a pulse aborts the update first.
+
+At the start of a pulse the sequencer swaps the banks if the shadow bank is marked valid, and clears the
+mark. It latches PULSE_CFG, so N = env_len_m1 + 1 points, L = interp_m1 + 1, S = N * L frames,
+C = min(S, 256) captured samples, loop delay D and the step shift s are fixed for the pulse and the
+update after it. CTRL.update_en is read when it is used, at the end of the drain. The predistorter
+loads the eight rotator gains from the active bank, and the first frame job starts 32 core cycles after
+the pulse start. Frame jobs follow each other as long as the DAC FIFO has room for the next
+channel-sample's two words, counting words still in the pipeline.
+
+PULSE ends when the DAC side reports that the last pulse frame has gone out. The sequencer then enters
+DRAIN, in which the feedback window completes. The window-done event is kept as a flag from the pulse
+start on, because for S > C + D the window closes while the pulse is still running, and DRAIN then ends
+at once. At the end of DRAIN an update starts if CTRL.update_en is 1 and the shadow bank is not marked
+valid. If CTRL.update_en is 1 but the mark is set, the update is skipped with EVENTS.update_skipped, so
+a set loaded by the host is not overwritten. UPDATE ends with the engine's last shadow write, which sets the valid mark
+and EVENTS.update_done and latches UPDATE_CYCLES.
+
+A pulse is aborted by a fault event in PULSE or DRAIN, by the watchdog, or by a write of 1 to
+CTRL.cnv_reset in PULSE or DRAIN. The watchdog runs in PULSE and DRAIN and fires when 134 core cycles
+(two frames) pass without a frame tick. An abort sends the sequencer straight to IDLE, marks the capture
+invalid (no update and no swap follow), lowers the capture enable and closes the feedback window. The
+converter reset request is then held for 16 core cycles, or for as long as CTRL.cnv_reset is 1. The DAC
+bus goes to zero with blank high and stays there until the next pulse, which needs a new trigger with
+the fault pin low.
+
+
+Pipeline and frame timing
+=========================
+
+The DAC side of ``cnv_if`` counts slots 0 to 24 of clk_cnv from converter reset on, and dac_frame is
+high in slot 0 of every frame, also between pulses. In a pulse frame, slots 0 to 15 carry the 16 words
+of the frame (slot 2c is the I word of channel c and slot 2c+1 its Q word), slots 16 to 24 carry zero,
+and blank is low for all 25 slots. A pulse starts at a slot 0 when the DAC FIFO holds at least 16 words
+and its head word is marked first. After that each frame takes its 16 words at slot 0. At the slot 0
+after the frame marked last, blank goes high and the DAC side reports the end of the pulse to the core.
+
+The fault pin is registered on clk_cnv in the west pin strip (fault_q). While fault_q is high the DAC
+output registers load zero and blank loads 1 at the next edge, so blank is high two converter edges after
+the pin rises, inside the three-cycle limit with the pin register counted. The DAC side then stops and
+sends no pulse frame until a converter reset, or until fault_q is low and the DAC FIFO is empty. A pulse
+frame that finds fewer than 16 words at its slot 0 stops the DAC side in the same way until a converter
+reset (this cannot happen at the specified clock rates). The core sees both through one synchronized stop
+flag, whose rising edge is the fault event, and STATUS.fault_level shows the synchronized fault_q alone.
+The output registers dac_data, dac_frame and blank have no logic after them.
+
+The ADC side registers adc_data and adc_frame at the pins. An ADC frame is the 16 words in the slots 0
+to 15 that start with adc_frame. The phase of adc_frame relative to dac_frame is free. The DAC side sets
+a started flag at slot 0 of pulse frame 0, and because the ADC and DAC sides run on the same clk_cnv in
+functional mode the flag passes to the ADC side directly, flop to flop. Feedback frame 0 is the first ADC
+frame that starts at or after the flag arrives, and the choice depends only on converter-domain timing.
+The capture enable from the core is raised at the pulse start, at least 32 core cycles and one FIFO fill
+before the first DAC frame, so its synchronizer delay never moves the choice. Only whole frames are
+written to the ADC FIFO, each word as ``{pulse_first, sof, parity, data}``.
+
+On the core side the feedback unit decimates each channel's two words per frame to one complex sample
+(one frame of filter delay), normalizes it and writes feedback frame j to capture word j - D for
+D <= j < D + C. The loop delay D is therefore the delay from a DAC frame to the feedback frame that
+carries it, in frames, plus the one frame of filter delay. The window is done after feedback frame
+D + C - 1.
+
+Worked example
+--------------
+
+Take N = 3 points, L = 2, so S = 6 frames and C = 6, with unit gain, the identity predistorter
+(a_0 = 1.0, other coefficients 0) and a loop that returns each DAC frame one ADC frame later, so D = 2.
+Channel 0 has the points p0 = (1000, 0), p1 = (3000, -2000) and p2 = (2000, 0) as (I, Q). With L = 2
+the interpolation step is K = 32768, half of full scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame n
+     - j, f
+     - w
+     - u = y (I, Q)
+     - Feedback frame j
+     - Parity
+     - ADC words r0, r1
+     - z (I, Q)
+   * - 0
+     - 0, 0
+     - 0
+     - (1000, 0)
+     - 0
+     - 1
+     - 0, 0
+     - (0, 0)
+   * - 1
+     - 0, 1
+     - 32768
+     - (2000, -1000)
+     - 1
+     - 0
+     - 1000, 0
+     - (0, 0)
+   * - 2
+     - 1, 0
+     - 0
+     - (3000, -2000)
+     - 2
+     - 1
+     - -2000, -1000
+     - (1000, 63)
+   * - 3
+     - 1, 1
+     - 32768
+     - (2500, -1000)
+     - 3
+     - 0
+     - 3000, 2000
+     - (2000, -437)
+   * - 4
+     - 2, 0
+     - 0
+     - (2000, 0)
+     - 4
+     - 1
+     - -2500, -1000
+     - (3000, -1625)
+   * - 5
+     - 2, 1
+     - 32768
+     - (2000, 0)
+     - 5
+     - 0
+     - 2000, 0
+     - (2500, -1625)
+   * - 
+     - 
+     - 
+     - 
+     - 6
+     - 1
+     - -2000, 0
+     - (2000, -437)
+   * - 
+     - 
+     - 
+     - 
+     - 7
+     - 0
+     - 0, 0
+     - (2000, 63)
+
+Feedback frame 0 of this pulse happens to have parity 1, so the ADC returns -I in its even word and
++Q in its odd word. Frame 5 uses p2 twice because p2 is the last point. Capture word n then holds u(n) in its drive half and
+z(n + 2) in its feedback half, so word 2 is u = (3000, -2000) beside z = (3000, -1625). In this
+example the ADC returns the Q word in the same frame as the I word. In a real receiver the Q sample is
+taken half a frame (250 ns) after the I sample, and the half-band filter interpolates the Q samples back
+to the I sample time. With Q copied into the same frame, the Q error follows the slope of the envelope,
+as in this table. With Q taken half a frame later it is only rounding.
+
+At the pins the pulse is six frames of 500 ns with blank low, dac_frame in slot 0 of each, and the I
+and Q words of channel 0 in slots 0 and 1. The window is done after feedback frame 7, two frames after
+the last DAC frame plus the ADC frame time, the FIFO crossing and the feedback pipeline.
+
+Pipeline latency
+----------------
+
+From the trigger pin to the first DAC frame the sequencer spends about 4 core cycles on the
+synchronizer and edge detection and 32 cycles on the gain preload. Each frame job then takes 64 cycles
+to issue, the envelope memory read takes 2 cycles, and the interpolator, rotator and predistorter add a
+short pipeline before the last word of frame 0 enters the DAC FIFO. The words cross the FIFO through
+two-flop Gray pointer synchronizers and wait for the next slot 0. The first pulse frame therefore
+leaves about 130 core cycles plus the wait for slot 0 after the trigger, 1.0 to 1.5 us. The figure varies
+by up to one frame with the phase of the trigger against dac_frame, so the bench measures it and does not
+hold it to a number.
+
+
+Arithmetic and word formats
+===========================
+
+These definitions are bit-exact, and the reference model and the RTL implement them alike. All samples
+are 16-bit two's complement with full scale +-1 (Q1.15). A complex value is (re, im) = (I, Q). In the
+formulas ``>>>`` is an arithmetic (floor) shift of a signed value, ``sat16`` clamps to
+[-32768, 32767] and ``sat32`` to [-2^31, 2^31 - 1]. A coefficient component is a 32-bit signed Q2.30
+number, and the datapath uses its upper 16 bits [31:16] as Q2.14, called c16 below. A coefficient word
+holds re in bits [31:0] and im in bits [63:32].
+
+Envelope
+--------
+
+Point j of channel c is in envelope memory c/2, word j, in bits [31:0] for even c and [63:32] for odd c,
+each as ``{q[15:0], i[15:0]}``. For frame n = 0 to S-1::
+
+   j = n / L,  f = n % L
+   K = floor((131072 + L) / (2L))            (round(65536 / L))
+   w = f * K                                  (16-bit unsigned)
+   next = p[j+1] if j + 1 < N, else p[j]
+   d = next - p[j]                            (17-bit, for i and q separately)
+   x = p[j] + ((d * w) >>> 16)
+
+The sum never overflows.
+
+Rotator
+-------
+
+The gain g of channel c is c16 of active coefficient word c (g.re = word[31:16], g.im = word[63:48])::
+
+   u.i = sat16((g.re * x.i - g.im * x.q + 8192) >>> 14)
+   u.q = sat16((g.re * x.q + g.im * x.i + 8192) >>> 14)
+
+Predistorter
+------------
+
+The basis values are formed from u::
+
+   m2 = (u.i^2 + u.q^2) >> 16                 (0 to 32768)
+   m4 = (m2 * m2) >> 16
+   b0 = u
+   b1 = ((u.i * m2) >>> 15, (u.q * m2) >>> 15)
+   b2 = ((u.i * m4) >>> 15, (u.q * m4) >>> 15)
+
+b3, b4 and b5 are b0, b1 and b2 of the previous frame of the same channel, and zero in frame 0.
+Coefficient a_k of channel c is c16 of active word 8 + 6c + k (k = 0 to 5). The products and their sum
+are exact::
+
+   y = sat16((sum over k of a_k * b_k + 8192) >>> 14)
+   (a * b).re = a.re * b.re - a.im * b.im,  (a * b).im = a.re * b.im + a.im * b.re
+
+DAC frame n carries y.i of channel c in slot 2c and y.q in slot 2c + 1.
+
+Feedback
+--------
+
+In feedback frame j (counted from feedback frame 0) channel c has r0 = word 2c and r1 = word 2c + 1,
+and p is the frame's parity bit::
+
+   Iraw = p ? -r0 : r0,   Qraw = p ? r1 : -r1                  (17-bit)
+   fI(j) = Iraw(j-1)
+   fQ(j) = (9 * (Qraw(j-2) + Qraw(j-1)) - (Qraw(j-3) + Qraw(j)) + 8) >>> 4
+   z.i = sat16((h.i * fI - h.q * fQ + 8192) >>> 14)
+   z.q = sat16((h.i * fQ + h.q * fI + 8192) >>> 14)
+
+Raw values before feedback frame 0 are zero, and h is NORM[c] as Q2.14 (i in [15:0], q in [31:16]).
+
+Capture
+-------
+
+Capture memory c holds one word per sample n = 0 to C-1. The drive half, bits [31:0] =
+``{u.q, u.i}``, is written in drive frame n. The feedback half, bits [63:32] = ``{z.q, z.i}``, is written
+from feedback frame n + D.
+
+Correlation update
+------------------
+
+For channel c and samples n = 0 to C-1 the lane takes u from bits [31:0] and z from bits [63:32] of
+capture word n, forms the basis values from u as the predistorter does (taps 3 to 5 from sample n-1,
+zero at n = 0), and accumulates::
+
+   e = z - u                                                    (17-bit each)
+   P_k.re = (b_k.re * e.re + b_k.im * e.im) >>> 2               (k = 0 to 5)
+   P_k.im = (b_k.re * e.im - b_k.im * e.re) >>> 2
+   P_6 = (e.re^2 + e.im^2) >>> 2
+   acc_k += P_k,  acc_6 += P_6                                  (40-bit signed)
+
+After the last sample the lane writes the shadow bank. Word c is a copy of active word c, the gain.
+Word 8 + 6c + k for k = 0 to 5 becomes::
+
+   { sat32(act.im - (acc_k.im >>> s)), sat32(act.re - (acc_k.re >>> s)) }
+
+where act is active word 8 + 6c + k at its full 32 bits and s is the step shift. ERR_ENERGY[c] becomes
+acc_6[39:8]. Words 56 to 63 of the shadow bank are not written. With C up to 256 no accumulator can
+overflow.
+
+For a loop whose normalized gain is G, the error is e = (G * A - 1) * u, where A is the predistorter's
+total gain. Each update moves A by the fraction ``F = 2 * C * |u|^2 / (4 * 2^s)`` of its error (u in
+units of full scale), because taps 0 and 3 see nearly the same basis. Both taps share the correction,
+so a_0 + a_3 approaches 1/G while a_0 alone settles near half way. The update is stable while G * F
+stays below 2. At full scale (``|u| = 1``), C = 256 and G near 1 this needs s >= 7, and s = 8 to 12 leaves
+margin for loop gains up to 2 and for the higher-order terms. With s = 8 and C = 256 each update removes
+about a tenth of the remaining error at half scale.
+
+Lanes
+-----
+
+Lane l handles channels l, l + LANES and so on, in order. For each channel it reads seven active words
+(the gain and a_0 to a_5), runs the C samples at seven cycles each, and writes seven shadow words. The
+update is done after the last write of every lane.
+
+
+Memories
+========
+
+All 14 memories are IHP single-port macros behind the ``sram_256x64`` and ``sram_64x64`` wrappers. A read
+issued in cycle t reaches the read register, which sits at the macro pins with no logic before it, and
+is usable in cycle t + 2. A write issued in cycle t is done at the edge that ends it. The capture lanes'
+bank mux adds one more register, so their reads are usable in cycle t + 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_env_ram0..3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - envelope points, memory k holds channels 2k (bits [31:0]) and 2k+1 (bits [63:32])
+   * - ``u_cap_ram0..7``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - memory c holds channel c, word n = ``{z.q, z.i, u.q, u.i}`` of sample n
+   * - ``u_coef_ram0..1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - coefficient bank 0 and bank 1, word c the gain of channel c, words 8 + 6c + k coefficient a_k,
+       words 56 to 63 unused
+
+The two coefficient banks are the physical macros. STATUS.active_bank tells which one the predistorter
+reads, and the other one is the shadow bank. Each memory has one owner at a time, the host through
+the register windows, its unit, or MBIST. The access rules are in *PTX interface*, section Memory
+windows.
+
+The capture memories are written with the bit mask, the drive half and the feedback half from two
+mask nets per macro. A feedback write that meets a drive write to the same memory in the same cycle
+waits one cycle in a one-entry buffer. MEN and the BIST enables are forced low while scan_en is high,
+so shift never enables a macro.
+
+MBIST runs March C- on every memory: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
+up(r0). A pass tests the twelve 256x64 memories in parallel and then the two 64x64 memories. The first
+pass uses solid data and the second a checkerboard (each bit pair {d^1, d}). A failing compare sets that memory's
+bit in MBIST_RESULT (bits 0 to 3 envelope, 4 to 11 capture, 12 and 13 coefficient). The run takes about
+2 * (10 * 256 + 10 * 64) = 6,400 cycles plus pipeline gaps, and afterwards every memory holds the last
+pattern, so the host must load envelopes and coefficients again.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func
+     - shift
+     - capture
+   * - ``clk_core``
+     - pad clk_core
+     - 7.5 ns
+     - 10 ns
+     - 10 ns
+   * - ``clk_group0..3``
+     - group clock gates in clk_rst
+     - 7.5 ns
+     - 40 ns, group k rises 10k ns after pad edge 4m
+     - 10 ns, all groups
+   * - ``clk_cnv``
+     - pad clk_cnv
+     - 20 ns
+     - not used, converter roots take group 0 (ADC) and group 2 (DAC)
+     - as shift
+   * - ``spi_sclk``
+     - pad spi_sclk
+     - 100 ns (10 MHz) or slower
+     - not used, the SPI root takes group 3
+     - as shift
+
+The modes are set by test_mode and scan_en: func (test_mode = 0), shift (test_mode = 1, scan_en = 1)
+and capture (test_mode = 1, scan_en = 0). The pad clock clk_core drives the net ``clk_core_root``, and
+four clock gates (``sg13g2_slgcp_1`` with the test enable tied low) make the group clocks from it. Gate k
+is enabled by::
+
+   group_en[k] = !test_mode | !scan_en | (phase == k)
+
+The phase counter is two bits on ``clk_core_root``. It is cleared while scan_en is low and counts up by
+one at each pad edge while scan_en is high. The gate's latch samples its enable while the clock is low,
+so the edge at which the phase equals k passes gate k. In shift, group k therefore gets pad edges 4m + k
+at 25 MHz, each group 10 ns after the previous one, and every shift starts with group 0. In capture the
+second term enables all four gates, so every group receives the capture pulse. In func all four run at
+clk_core. The tester changes test_mode and scan_en only while clk_core is stopped low, at least one shift
+period (40 ns) before the next pad edge.
+
+The converter clock roots are two clock muxes, ``clk_cnv_adc = test_mode ? clk_group0 : clk_cnv`` and
+``clk_cnv_dac = test_mode ? clk_group2 : clk_cnv``, and the SPI root is
+``clk_spi = test_mode ? clk_group3 : spi_sclk``. In func both converter roots are clk_cnv, so the DAC
+side's started flag and the fault register reach the other side flop to flop. Units that idle between
+pulses have their own clock gate with the test enable on scan_en.
+
+
+Resets
+======
+
+Every reset is active low. The rst_n pad asserts every reset asynchronously, and each domain releases its
+own reset on its own clock. In test mode a test mux bypasses each synchronizer and rst_n drives the reset
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Asserted by
+     - Released
+     - Clears
+   * - ``rst_core_n``
+     - clk_core_root
+     - rst_n
+     - two clk_core edges after rst_n rises
+     - regs, sequencer, every core unit, mbist
+   * - ``rst_cnv_n``
+     - clk_cnv_dac
+     - rst_n or the converter reset request
+     - two clk_cnv edges after both are clear
+     - DAC side, DAC FIFO read side (dac_data = 0, dac_frame = 0, blank = 1 at once)
+   * - ``rst_cnv_adc_n``
+     - clk_cnv_adc
+     - rst_n or the converter reset request
+     - two clk_cnv edges after both are clear
+     - ADC side, fault register, parity, ADC FIFO write side
+   * - ``rst_cnv_core_n``
+     - clk_core_root
+     - rst_n or the converter reset request
+     - two clk_core edges after both are clear
+     - core side of both FIFOs, raises STATUS.cnv_in_reset
+   * - ``rst_spi_n``
+     - spi_sclk
+     - rst_n low or spi_cs_n high
+     - falling edge of spi_cs_n, asynchronously
+     - SPI shift logic and bit counter
+   * - rst_n directly
+     - spi_sclk
+     - rst_n
+     - rst_n rising
+     - SPI holding registers (request toggle, command, address, write data)
+
+The converter reset request is CTRL.cnv_reset or the 16-cycle stretch after an abort. It resets the
+converter domain alone. The SPI shift logic cannot use a synchronized reset because spi_sclk only runs
+inside a frame, so it leaves reset at the falling edge of spi_cs_n, which comes before the first rising
+spi_sclk edge, and the first frame after reset loses no bit.
+
+
+Scan
+====
+
+There are 16 scan chains, four in each of the four groups, and chain i belongs to group i/4. Scan-in i
+is the core-side output of the adc_data[i] pad. Scan-out i leaves through ``u_scan_out_mux<i>`` in front
+of the dac_data[i] pad, which selects the chain end while test_mode is high. No chain crosses groups.
+Lockup latches (``sg13g2_dllrq_1``) are used only where a chain changes clock root within its group, from
+a group clock to the converter or SPI root muxed onto it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Chains
+     - Contents
+   * - 0
+     - 0 to 3
+     - corr_engine lane 0 and engine control, feedback, capture_store, ADC side of cnv_if
+   * - 1
+     - 4 to 7
+     - corr_engine lane 1 (and lane 2 when LANES = 3)
+   * - 2
+     - 8 to 11
+     - env_unit, env_store, rotator, dpd, coef_store, DAC side of cnv_if
+   * - 3
+     - 12 to 15
+     - spi_slave, regs, sequencer, core side of cnv_if, mbist
+
+The four chains of a group must be within 5% of each other and of the other groups' chains. If one
+group's chains are all 5% longer than the rest, it holds 4.2 / (4.2 + 12) = 25.9% of the flops, and
+if they are all 5% shorter it holds 4 / (4 + 12.6) = 24.1%. Each group must therefore hold 24.1 to 25.9%
+of the scan flops, and the assignment above is rebalanced by region after synthesis to meet that. The
+flop table per group is published with the first synthesis run. The phase counter and the reset
+synchronizers are the only flops outside the chains. With about 8,000 flops a chain holds about 500,
+so one load takes about 20 us at 25 MHz.
+
+
+Pins and pads
+=============
+
+The ring has 80 pads: 48 signal pads, 12 core supply pads and 20 I/O supply pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signal pads
+     - Supply pads
+     - Total
+   * - east
+     - dac_data[15:0], dac_frame, blank
+     - 4 I/O pairs
+     - 26
+   * - west
+     - adc_data[15:0], adc_frame, fault
+     - 2 I/O pairs
+     - 22
+   * - north
+     - spi_sclk, spi_cs_n, spi_mosi, spi_miso, rst_n, trigger, pulse_active, irq
+     - 3 core pairs, 2 I/O pairs
+     - 18
+   * - south
+     - clk_core, clk_cnv, test_mode, scan_en
+     - 3 core pairs, 2 I/O pairs
+     - 14
+
+Core supply enters only on the north and south edges. The east edge has the most I/O supply pairs
+because 18 outputs switch together into 10 pF, and its pairs are spread along the edge, one pair for
+every four or five signal pads. Signal pads stay clear of the keep-out span, so the west edge carries
+only supply pads or filler below the keep-out top, and the south edge carries only supply pads or filler
+left of the keep-out's east side.
+
+The die is set by the east edge. The IO cells are 80 um wide and 180 um deep, the corner cells are
+180 um square, and we keep 140 um between the die edge and the ring on every side for the seal ring and
+bond clearance. The east edge then needs 2 * 140 + 2 * 180 + 26 * 80 = 2,720 um, so the die is
+2.8 mm square. Between the corners each edge then has 2,800 - 2 * (140 + 180) = 2,160 um, which is 27
+pad slots, so the east edge has 80 um of filler. The opening inside the ring is the same 2,160 um square,
+and the core (below) sits centred in it.
+
+
+Floorplan
+=========
+
+Utilization counts standard cells and macros over the whole core, keep-out included. The macros are
+twelve 256x64 macros of 784.48 um by 118.78 um (93,181 um2 each) and two 64x64 macros of 784.48 um by
+64.36 um (50,489 um2 each), 1.219 mm2 in all. With the estimated 0.75 mm2 of standard cells, 52%
+utilization gives a core of (0.75 + 1.219) / 0.52 = 3.79 mm2, which is 1,946 um square, so we take
+1,950 um. The side is set again from the placed cell area at RTL freeze. The core then leaves
+(2,160 - 1,950) / 2 = 105 um on each side between the core and the pad ring for the core power ring and
+the pad connections.
+
+The keep-out is a square of one fifth of the core width, 390 um, at the southwest corner of the core. It
+holds no cells and no Metal1 to Metal5 shapes, supply rails and straps included, because it is reserved
+for the next revision's process monitor. Metal fill may cover it. Outside the keep-out the cell and macro
+density is 1.969 / (3.803 - 0.152) = 54%.
+
+The macro pins lie along one long edge of each macro. The eight capture macros form a column against the
+west core edge above the keep-out, in back-to-back pairs, so that every pin edge faces an east-west
+channel. With four pairs and five channels of about 40 um the column is about 1,150 um tall and ends
+about 1,540 um above the core bottom. A strip of 60 um between the west core edge and the column holds
+the ADC and fault pin registers, and the ADC FIFO write bus crosses the column on Metal5 to the FIFO
+storage beside the feedback unit. The feedback unit and the correlation lanes sit at the east mouths of
+the capture channels.
+
+The four envelope macros and the two coefficient macros form a column against the east core edge, the
+coefficient pair nearest the core centre. The column is 4 * 118.78 + 2 * 64.36 = 604 um of macros plus
+its channels. env_unit, rotator and dpd sit beside it, and the DAC side of ``cnv_if`` sits below it
+near the DAC pads. The two columns leave 1,950 - 60 - 2 * 784 = 322 um between them where they
+overlap. spi_slave, regs, sequencer and mbist are placed north of centre near their pads, and clk_rst
+south of centre near the clock pads. Every macro keeps its default orientation or its mirror about the
+x axis, and no macro is rotated.
+
+
+Power grid
+==========
+
+The core ring is on TopMetal1 (east and west sides) and TopMetal2 (north and south sides). TopMetal1 straps
+run north to south between the north and south ring segments, because core supply enters only on those
+edges, and TopMetal2 straps cross them. Metal1 follow-pin rails feed the rows, and via stacks from the
+straps reach the macros' supply pins. No grid shape below TopMetal1 enters the keep-out. The straps are
+sized for twice the estimated power.
+
+The IR limit is a static drop of 2% per rail at 1.25 times the power of each workload. Static drop is
+proportional to current, so the limit at the measured power is 2% / 1.25 = 1.6%, which is 19.2 mV of the
+1.2 V rail. The two workloads are a full-scale random pulse on all channels with capture (mode func) and
+random-pattern shift (mode shift). Because PTX is one flat level, the whole budget belongs to it. The
+measured drop of each workload is recorded in the README.
+
+
+Throughput
+==========
+
+The update must finish within the 150 us minimum gap between pulses, which is 20,000 core cycles. The
+figure is counted from the rising edge of dac_frame of the last pulse frame to the rising edge of irq for
+EVENTS.update_done, so it includes the feedback drain.
+
+A lane spends per channel 7 cycles on the active reads, 7 * C cycles on the products, about 10 cycles
+of pipeline (capture read, basis pipeline, product and accumulator registers) and 7 cycles on the shadow
+writes. For C = 256 that is about 1,816 cycles. Each lane handles ceil(8 / LANES) channels in turn.
+
+The drain from the last pulse frame to the end of the feedback window is D + 1 frames of 66.7 cycles for
+the loop delay and the end of the last ADC frame, plus the FIFO crossing, the filter and the capture
+write, about 60 cycles. At D = 31 that is about 2,200 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Channels per lane
+     - Update cycles (C = 256)
+     - Figure at D = 31 (estimate)
+   * - 1
+     - 8
+     - 14,528
+     - about 16,700
+   * - 2
+     - 4
+     - 7,264
+     - about 9,500
+   * - 3
+     - 3
+     - 5,448
+     - about 7,700
+
+Every choice fits the 20,000-cycle limit. LANES is set after the first synthesis to come nearest the
+planned cell count, and the measured figure of the workload run is recorded in the README. UPDATE_CYCLES
+counts from the DAC side's end-of-pulse report to the last shadow write, so it reads about one frame and
+the synchronizer delay less than the figure.
+
+
+Verification
+============
+
+The reference model implements the arithmetic above bit for bit. It takes the host's memory and
+register contents, produces the DAC words and drive samples of each frame, consumes ADC frames with their
+parity, and computes the capture memories, the shadow bank and ERR_ENERGY. The testbench is written
+from this specification and *PTX interface*. It closes the loop with an amplifier model
+(gain, phase and odd-order compression) that turns the DAC stream into ADC frames with the Q sample half
+a frame after the I sample, and it checks the DAC frames, the capture memories, the shadow bank and the
+registers against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``+test=workload``
+     - sustained pulses with capture and update at D = 31, convergence over several pulses, gain words
+       copied unchanged, the update cycles figure, activity for power
+   * - ``+test=resets``
+     - rst_n, cnv_reset and spi_cs_n each alone in mid-traffic, an access in the first cycle after each
+       reset ends
+   * - ``+test=fault``
+     - fault blanking within three converter cycles at the pins, fault in the capture window, no update
+       and no swap, no RF until a new trigger
+   * - ``+test=clk_cnv_stop``
+     - clk_cnv stopped and cnv_reset written in mid-pulse, watchdog abort, blank held
+   * - ``+test=collisions``
+     - SPI and memory accesses against a pulse and an update, shadow writes while busy, set-valid while
+       busy, trigger during an update, pulse and drain, EVENTS clear against set
+   * - ``+test=loop_delay``
+     - D = 0 and D = 31 against the model, all 25 phases of adc_frame against dac_frame
+   * - ``+test=long_gap``
+     - a long gap with an odd number of frames before a pulse, ADC words carrying their channel
+   * - ``+test=interp``
+     - L = 1 and L = 64
+   * - ``+test=spi_first``
+     - the first SPI frame after rst_n, rst_n asserted in mid-frame
+   * - ``+test=mbist``
+     - the March test through the registers, results and events
