@@ -77,6 +77,7 @@ module ptx_core #(
         .clk_spi   (clk_spi),
         .rst_spi_n (rst_spi_n),
         .rst_hold_n(rst_spi_hold_n),
+        .spi_cs_n  (spi_cs_n),
         .spi_mosi  (spi_mosi),
         .spi_miso  (spi_miso),
         .req_toggle(req_toggle),

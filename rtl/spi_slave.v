@@ -6,6 +6,7 @@ module spi_slave (
     input  wire        clk_spi,
     input  wire        rst_spi_n,
     input  wire        rst_hold_n,
+    input  wire        spi_cs_n,
     input  wire        spi_mosi,
     output wire        spi_miso,
     output reg         req_toggle,
@@ -95,7 +96,8 @@ module spi_slave (
         end
     end
 
-    assign spi_miso = shift_out[31];
+    // MISO is held low outside a frame
+    assign spi_miso = shift_out[31] & !spi_cs_n;
 
     // Holding registers stay valid after spi_cs_n rises, so the core can take them at its own pace.
     // They are reset by rst_n alone.
