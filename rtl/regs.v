@@ -109,7 +109,8 @@ module regs (
     localparam EV_MBIST_FAIL = 10;
     localparam EV_ACCESS_REFUSED = 11;
 
-    integer c;
+    integer norm_index;
+    integer energy_index;
 
     // request synchroniser and edge detect
     wire toggle_sync;
@@ -375,8 +376,8 @@ module regs (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (c = 0; c < 8; c = c + 1) begin
-                norm_reg[c] <= NORM_RESET;
+            for (norm_index = 0; norm_index < 8; norm_index = norm_index + 1) begin
+                norm_reg[norm_index] <= NORM_RESET;
             end
         end else if (write_norm) begin
             norm_reg[reg_index[2:0]] <= cur_wdata;
@@ -395,8 +396,8 @@ module regs (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (c = 0; c < 8; c = c + 1) begin
-                err_energy[c] <= 32'd0;
+            for (energy_index = 0; energy_index < 8; energy_index = energy_index + 1) begin
+                err_energy[energy_index] <= 32'd0;
             end
         end else if (err_wr_en) begin
             err_energy[err_wr_ch] <= err_wr_data;
