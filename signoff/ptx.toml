@@ -1,0 +1,173 @@
+# PTX sign-off configuration, one flat level with its own pad ring
+
+include = "signoff/ptx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ptx/synth/ptx_synth.v"
+def = "build/ptx/final/ptx_final.def"
+gds = "build/ptx/final/ptx_final.gds"
+
+# Cells and pads, the views that the layout scripts read
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+]
+gds = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds",
+]
+netlist = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl",
+]
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Modes, set by case analysis on test_mode and scan_en
+[[mode]]
+name = "func"
+sdc = ["constraints/ptx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptx_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ptx_capture.sdc"]
+
+# Port budgets that the specification leaves to the implementation
+[[timing.port]]
+name = ["blank"]
+modes = ["func"]
+output_ns = [0.0, 8.0]
+load_ff = 10000
+
+[[timing.port]]
+name = ["pulse_active", "irq"]
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["dac_data*", "dac_frame", "blank"]
+modes = ["shift", "capture"]
+load_ff = 10000
+
+[[timing.port]]
+name = ["adc_data*", "dac_data*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 2000
+
+# The 10 pF board load on the DAC connector is beyond the output pads' own limit (2.1 to 2.6 pF),
+# though inside their delay tables (up to 15 and 30 pF).
+[[timing.macro_pin]]
+name = ["u_pad_dac_data*.u_cell/pad", "u_pad_dac_frame.u_cell/pad", "u_pad_blank.u_cell/pad"]
+reason = "the DAC connector's 10 pF board load lies beyond the pad's max_capacitance but inside its delay tables"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["trigger"]
+reason = "scanner trigger pin, two flops in the sequencer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["*u_spi_slave.*", "*u_clk_rst.phase*"]
+modes = ["func"]
+reason = "the SPI holding registers and shift logic leave reset while spi_sclk is stopped (the host waits 1 us after rst_n and 200 ns after spi_cs_n), and the shift phase counter is held at zero by scan_en in func"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the reset synchronisers of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses every reset synchroniser, so rst_n clears the registers directly; the tester moves it only while the clocks are stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["*cnv_rst_req_q"]
+reason = "sequencer's converter reset request, released through the converter reset synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_dac_fifo.wr_gray", "*u_dac_fifo.rd_gray", "*u_adc_fifo.wr_gray", "*u_adc_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_dac_side.stop_q", "*u_dac_side.tick_q", "*u_dac_side.last_q", "*u_adc_side.fault_pin_q"]
+reason = "converter status levels and toggles into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*capture_q"]
+reason = "capture arm level into the ADC side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_spi_slave.req_toggle"]
+reason = "SPI request toggle into the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_spi_slave.req_write", "*u_spi_slave.req_addr", "*u_spi_slave.req_wdata"]
+reason = "request fields held stable from the toggle until the next frame's toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_dac_fifo.storage*", "*u_adc_fifo.storage*"]
+reason = "FIFO words, read behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["*u_regs.rdata"]
+reason = "read answer held stable in the core; it is written within 60 core cycles of the request toggle, and the SPI side loads it 8 SCLK periods (106 core cycles at 10 MHz) after that toggle"
+
+# Scan, added by the layout flow on existing pins
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan; chains enter at adc_data and leave at dac_data through the scan-out muxes"
+
+[power]
+workload = "test=workload"
+mode = "func"
