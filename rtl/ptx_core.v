@@ -3,7 +3,7 @@
 // lane 0 of the engine, group 1 the other lanes, group 2 the drive path with the envelope and
 // coefficient stores, and group 3 the host port, sequencer, converter core side and memory test.
 module ptx_core #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     output wire [15:0] dac_data,
     output wire        dac_frame,
@@ -26,10 +26,25 @@ module ptx_core #(
 );
 
     // clocks and resets
-    // With LANES = 1 group 1 drives nothing.
-    // verilator lint_off UNUSEDSIGNAL
     wire [3:0] clk_group;
-    // verilator lint_on UNUSEDSIGNAL
+
+    // scan group of each unit, chosen to balance the flops of the four groups
+    localparam GROUP_FEEDBACK = 0;
+    localparam GROUP_CAPTURE = 0;
+    localparam GROUP_ADC = 0;
+    localparam GROUP_ENGINE = 1;
+    localparam GROUP_REGS = 1;
+    localparam GROUP_SEQUENCER = 1;
+    localparam GROUP_DPD = 2;
+    localparam GROUP_ENV_UNIT = 2;
+    localparam GROUP_DAC = 2;
+    localparam GROUP_SPI = 2;
+    localparam GROUP_CNV_CORE = 3;
+    localparam GROUP_COEF = 3;
+    localparam GROUP_ENV_STORE = 3;
+    localparam GROUP_ROTATOR = 3;
+    localparam GROUP_MBIST = 3;
+
     wire       clk_cnv_adc;
     wire       clk_cnv_dac;
     wire       clk_spi;
@@ -42,9 +57,9 @@ module ptx_core #(
     wire       cnv_rst_req;
 
     clk_rst #(
-        .ADC_GROUP(0),
-        .DAC_GROUP(2),
-        .SPI_GROUP(3)
+        .ADC_GROUP(GROUP_ADC),
+        .DAC_GROUP(GROUP_DAC),
+        .SPI_GROUP(GROUP_SPI)
     ) u_clk_rst (
         .clk_core      (clk_core),
         .clk_cnv       (clk_cnv),
@@ -184,7 +199,7 @@ module ptx_core #(
     wire        coef_host_done;
 
     regs u_regs (
-        .clk               (clk_group[3]),
+        .clk               (clk_group[GROUP_REGS]),
         .rst_n             (rst_core_n),
         .req_toggle        (req_toggle),
         .req_write         (req_write),
@@ -248,7 +263,7 @@ module ptx_core #(
     wire fb_window_done;
 
     sequencer u_sequencer (
-        .clk               (clk_group[3]),
+        .clk               (clk_group[GROUP_SEQUENCER]),
         .rst_n             (rst_core_n),
         .trigger_pin       (trigger),
         .ctrl_pulse_en     (ctrl_pulse_en),
@@ -323,7 +338,7 @@ module ptx_core #(
     assign env_unit_owns = (env_owner != 2'd0);
 
     env_store u_env_store (
-        .clk                (clk_group[2]),
+        .clk                (clk_group[GROUP_ENV_STORE]),
         .rst_n              (rst_core_n),
         .scan_en            (scan_en),
         .unit_active        (env_unit_owns),
@@ -352,7 +367,7 @@ module ptx_core #(
     );
 
     env_unit u_env_unit (
-        .clk           (clk_group[2]),
+        .clk           (clk_group[GROUP_ENV_UNIT]),
         .rst_n         (rst_core_n),
         .scan_en       (scan_en),
         .active        (env_active),
@@ -387,7 +402,7 @@ module ptx_core #(
     wire [17:0] dac_wr_word;
 
     rotator u_rotator (
-        .clk           (clk_group[2]),
+        .clk           (clk_group[GROUP_ROTATOR]),
         .rst_n         (rst_core_n),
         .scan_en       (scan_en),
         .active        (drive_active),
@@ -406,7 +421,7 @@ module ptx_core #(
 
     // The sequencer counts the words in flight itself, so dac_inflight is left open.
     dpd u_dpd (
-        .clk           (clk_group[2]),
+        .clk           (clk_group[GROUP_DPD]),
         .rst_n         (rst_core_n),
         .scan_en       (scan_en),
         .active        (drive_active),
@@ -438,7 +453,7 @@ module ptx_core #(
     wire [63:0] eng_rdata;
 
     coef_store u_coef_store (
-        .clk                (clk_group[2]),
+        .clk                (clk_group[GROUP_COEF]),
         .rst_n              (rst_core_n),
         .scan_en            (scan_en),
         .owner              (coef_owner),
@@ -480,7 +495,7 @@ module ptx_core #(
     wire        adc_empty;
 
     cnv_if u_cnv_if (
-        .clk          (clk_group[3]),
+        .clk          (clk_group[GROUP_CNV_CORE]),
         .rst_n        (rst_cnv_core_n),
         .scan_en      (scan_en),
         .active       (cnv_active),
@@ -519,7 +534,7 @@ module ptx_core #(
     wire [31:0] cap_fb_data;
 
     feedback u_feedback (
-        .clk           (clk_group[0]),
+        .clk           (clk_group[GROUP_FEEDBACK]),
         .rst_n         (rst_core_n),
         .scan_en       (scan_en),
         .active        (fb_active),
@@ -553,7 +568,7 @@ module ptx_core #(
     capture_store #(
         .LANES(LANES)
     ) u_capture_store (
-        .clk                (clk_group[0]),
+        .clk                (clk_group[GROUP_CAPTURE]),
         .rst_n              (rst_core_n),
         .scan_en            (scan_en),
         .owner              (cap_owner),
@@ -590,16 +605,16 @@ module ptx_core #(
         .bist_fail          (bist_fail[11:4])
     );
 
-    // correlation engine, lane 0 in group 0 and every further lane in group 1
+    // correlation engine, lane 0 in the engine's group and every further lane in group 0
     wire [LANES-1:0] clk_lane;
 
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane_clock
             if (lane == 0) begin : g_first
-                assign clk_lane[lane] = clk_group[0];
+                assign clk_lane[lane] = clk_group[GROUP_ENGINE];
             end else begin : g_other
-                assign clk_lane[lane] = clk_group[1];
+                assign clk_lane[lane] = clk_group[0];
             end
         end
     endgenerate
@@ -607,7 +622,7 @@ module ptx_core #(
     corr_engine #(
         .LANES(LANES)
     ) u_corr_engine (
-        .clk           (clk_group[0]),
+        .clk           (clk_group[GROUP_ENGINE]),
         .clk_lane      (clk_lane),
         .rst_n         (rst_core_n),
         .scan_en       (scan_en),
@@ -636,7 +651,7 @@ module ptx_core #(
 
     // memory test
     mbist u_mbist (
-        .clk                (clk_group[3]),
+        .clk                (clk_group[GROUP_MBIST]),
         .rst_n              (rst_core_n),
         .scan_en            (scan_en),
         .start              (mbist_start),

@@ -1,6 +1,6 @@
 // Chip top: pad ring, scan-out multiplexers and the core
 module ptx_top #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     output wire [15:0] dac_data,
     output wire        dac_frame,
