@@ -56,3 +56,8 @@ set_max_delay 7.5 -ignore_clock_latency -from $core_clocks -to [get_clocks {clk_
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks {clk_cnv spi_sclk}] -to $core_clocks
 set_false_path -hold -from $core_clocks -to [get_clocks {clk_cnv spi_sclk}]
 set_false_path -hold -from [get_clocks {clk_cnv spi_sclk}] -to $core_clocks
+
+# Scan-in paths
+# The chains' scan inputs share the ADC bus pins, and case analysis holds scan_en low in this mode, so
+# the first flop of a chain never captures ADC data through its scan data pin.
+set_false_path -from [get_ports {adc_data[*]}] -to [get_pins -hierarchical */SCD]
