@@ -1,0 +1,6 @@
+# Command lines of the synthesis and layout tools, included by the Makefile
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+SYNTHESIS_VERSION = gatesyn --version
+LAYOUT_VERSION = laypnr --version
