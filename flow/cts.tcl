@@ -1,0 +1,249 @@
+# Clock trees, timing repair at both corners, hold repair and legal placement
+
+source [file dirname [info script]]/setup.tcl
+
+# Fast corner views beside the slow ones of the setup
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach ram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+    lappend slow_libs $kit/sg13g2_sram/lib/${ram}_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/${ram}_fast_1p32V_m55C.lib
+}
+foreach lib $fast_libs {
+    read_liberty $lib
+}
+
+load_stage place
+
+read_sdc $::env(SDC_FILE)
+define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
+set_extraction_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {
+    sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
+    sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
+    sg13g2_ebufn_* sg13g2_einvn_*
+}
+set_opt_config -close_reachable 1
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report_dir $::build_dir/cts
+
+# Clock arrival at a pin, midway between early and late, for the rising edge of the slow corner
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return {}
+}
+
+# Register clock arrival spread by clock and corner
+# Each rising-edge register counts midway between early and late, as sign-off counts it for port
+# budgets. The SRAMs are left out of the spread and shown as their offset from the register mean.
+proc report_register_spread {file} {
+    set out [open $file w]
+    puts $out [format "%-12s %-6s %7s %7s %7s %7s %7s %7s" clock corner registers min mean max spread sram]
+    set domains [dict create core {clk_core clk_group0 clk_group1 clk_group2 clk_group3}]
+    foreach clock [all_clocks] {
+        dict set domains [get_name $clock] [list [get_name $clock]]
+    }
+    foreach scene {slow fast} {
+        set arrivals {}
+        foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
+            set sram [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+            with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+            foreach {-> clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+                dict lappend arrivals $clock [list $sram [expr {($early + $late) / 2.0}]]
+            }
+        }
+        dict for {name clocks} $domains {
+            set registers {}
+            set srams {}
+            foreach clock $clocks {
+                if {![dict exists $arrivals $clock]} {
+                    continue
+                }
+                foreach entry [dict get $arrivals $clock] {
+                    lassign $entry sram time
+                    if {$sram} {
+                        lappend srams $time
+                    } else {
+                        lappend registers $time
+                    }
+                }
+            }
+            if {![llength $registers]} {
+                continue
+            }
+            set low [tcl::mathfunc::min {*}$registers]
+            set high [tcl::mathfunc::max {*}$registers]
+            set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+            set offset -
+            if {[llength $srams]} {
+                set offset [format %.3f [expr {[tcl::mathop::+ {*}$srams] / [llength $srams] - $mean}]]
+            }
+            puts $out [format "%-12s %-6s %7d %7.3f %7.3f %7.3f %7.3f %7s" $name $scene [llength $registers] \
+                $low $mean $high [expr {$high - $low}] $offset]
+        }
+    }
+    close $out
+}
+
+# Standard cell area in um2, fill and pads left out
+proc cell_area {} {
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isCore]} {
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    return [expr {$area / $::dbu / $::dbu}]
+}
+
+# Clock trees
+# The cells' fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. The
+# skew bound keeps the tree from spending skew on timing, which would spread the register
+# arrivals of a group past the 0.6 ns that capture mode allows between groups.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.3 -apply_ndr none
+
+# Constraints again, now against the built tree
+# Port budgets count from the mean register arrival, which the SDC reads from the tree once
+# clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_register_spread $report_dir/spread_tree.rpt
+
+# SRAM clock pins ahead of the registers
+# Each SRAM leaves its leaf net for the tree net, on its own ungated branch, whose slow-corner
+# arrival lies nearest the register mean less the advance, with room for two more loads and not
+# too far away. The earlier clock gives the read path into the read registers more time and
+# lowers the hold padding that the SRAM inputs need.
+set sram_advance 0.25
+set sram_reach 250.0
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc tree_buffer {inst} {
+    return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+}
+foreach ram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    set inst [$block findInst [get_full_name $ram]]
+    set clock_pins [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
+    set leaf [[lindex $clock_pins 0] getNet]
+
+    # Root of the branch: the first driver above the leaf that is not a tree buffer
+    set root $leaf
+    while {[set driver [clock_driver $root]] ne "NULL" && [tree_buffer [$driver getInst]]} {
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+
+    # Register mean of the branch
+    set times {}
+    set pending [list $root]
+    set branch {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend branch $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[tree_buffer $load]} {
+                lappend pending [[$load findITerm X] getNet]
+            } elseif {![[$load getMaster] isBlock] && [$iterm isClocked]} {
+                lappend times [clock_arrival [sta::db_to_sta_pin $iterm]]
+            }
+        }
+    }
+    set times [lsearch -all -inline -not -exact $times {}]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_advance}]
+
+    # Nearest tree net to the target
+    lassign [[lindex $clock_pins 0] getAvgXY] -> pin_x pin_y
+    set best $leaf
+    set best_cost 1e9
+    foreach net $branch {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL" || $net eq $leaf || [llength [$net getITerms]] > 7} {
+            continue
+        }
+        lassign [$driver getAvgXY] -> x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > $sram_reach} {
+            continue
+        }
+        set arrival [clock_arrival [sta::db_to_sta_pin $driver]]
+        if {$arrival eq {}} {
+            continue
+        }
+        set cost [expr {abs($arrival - $target) + 0.0005 * $distance}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    foreach iterm $clock_pins {
+        $iterm disconnect
+        $iterm connect $best
+    }
+    puts [format "cts: %s clock from %s to %s" [$inst getName] [$leaf getName] [$best getName]]
+}
+estimate_parasitics -placement
+report_register_spread $report_dir/spread_sram.rpt
+
+# Setup repair at both corners
+repair_design
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+
+# Hold repair
+# The SRAM inputs get 0.1 ns more hold margin than the rest, as clock uncertainty on the SRAM clock
+# pins for this repair alone, because a smaller margin there has not held up at sign-off. The
+# buffer cap keeps the hold cells inside the 10% of cell area that the clock tree budget allows.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+    -filter "name == A_CLK || name == A_BIST_CLK"]
+set area_before_hold [cell_area]
+set_clock_uncertainty -hold 0.15 $sram_clock_pins
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+unset_clock_uncertainty -hold $sram_clock_pins
+detailed_placement
+check_placement
+puts [format "cts: hold cells %.0f um2, %.2f%% of cell area" [expr {[cell_area] - $area_before_hold}] \
+    [expr {100.0 * ([cell_area] - $area_before_hold) / [cell_area]}]]
+
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_register_spread $report_dir/spread.rpt
+report_design_area
+report_design_area > $report_dir/area.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -digits 3 > $report_dir/hold_paths.rpt
+report_checks -path_delay min -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+    -filter "direction == input"] -group_path_count 5 -digits 3 > $report_dir/sram_hold_paths.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+save_stage cts
