@@ -20,12 +20,29 @@ export SDC_FILE := $(abspath $(SDC))
 
 TIME = /usr/bin/time -f "%e s %M kB" -o
 
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates, because a new
+# checkout gives every file a new date while build/ may keep the results of earlier runs.
+stamp = $(BUILD)/stamps/$(1).sha
+
+define content_stamp
+$(call stamp,$(1)): FORCE
+	@mkdir -p $$(dir $$@)
+	@{ cat $(2); echo "$(3)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan scan_swap pads macros pdn place picture clean_layout
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl
+$(eval $(call content_stamp,synth,$(RTL) $(SDC) tools/synth.tcl,LANES=$(LANES)))
+
+$(SYNTH_NETLIST): $(call stamp,synth)
 	mkdir -p $(BUILD)/synth
 	SYNTH_DIR=$(BUILD_DIR)/synth SYNTH_RTL="$(abspath $(RTL))" SYNTH_SDC=$(SDC_FILE) \
 	    $(TIME) $(BUILD)/synth/time.txt $(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1
@@ -37,19 +54,26 @@ stage_db = $(BUILD)/$(1)/$(DESIGN)_$(1).odb
 define layout_stage
 $(1): $(call stage_db,$(1))
 
-$(call stage_db,$(1)): flow/$(1).tcl flow/setup.tcl
+$(eval $(call content_stamp,$(1),flow/$(1).tcl flow/setup.tcl $(2)))
+
+$(call stage_db,$(1)): $(call stamp,$(1))
 	mkdir -p $(BUILD)/$(1)
 	$(TIME) $(BUILD)/$(1)/time.txt $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
 	    || (tail -20 $(BUILD)/$(1)/$(1).log; exit 1)
 endef
-$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+$(eval $(call layout_stage,floorplan,flow/pad_plan.tcl))
+$(eval $(call layout_stage,scan_swap))
+$(eval $(call layout_stage,pads,flow/pad_plan.tcl))
+$(eval $(call layout_stage,macros))
+$(eval $(call layout_stage,pdn))
+$(eval $(call layout_stage,place,flow/scan_stitch.tcl $(SDC)))
 
-$(call stage_db,floorplan): $(SYNTH_NETLIST) flow/pad_plan.tcl
+$(call stage_db,floorplan): $(SYNTH_NETLIST)
 $(call stage_db,scan_swap): $(call stage_db,floorplan)
-$(call stage_db,pads): $(call stage_db,scan_swap) flow/pad_plan.tcl
+$(call stage_db,pads): $(call stage_db,scan_swap)
 $(call stage_db,macros): $(call stage_db,pads)
 $(call stage_db,pdn): $(call stage_db,macros)
-$(call stage_db,place): $(call stage_db,pdn) flow/scan_stitch.tcl $(SDC)
+$(call stage_db,place): $(call stage_db,pdn)
 
 # Picture of the placed layout
 picture: $(BUILD)/place/$(DESIGN)_place.png
@@ -60,3 +84,58 @@ $(BUILD)/place/$(DESIGN)_place.png: $(call stage_db,place) flow/picture.tcl
 
 clean_layout:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES))
+
+# Placement checks: an unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply pin stops the flow here
+.PHONY: place-checks place-checks-selftest
+
+place-checks: $(call stage_db,place)
+	$(LAYOUT) flow/place_checks.tcl
+
+place-checks-selftest: $(call stage_db,place)
+	! CHECK_SDC_DIR=tests/cases/place_checks_bad_sdc $(LAYOUT) flow/place_checks.tcl \
+	    > $(BUILD)/place/place_checks_selftest.log 2>&1
+	grep -q "port 'no_such_port' not found" $(BUILD)/place/place_checks_selftest.log
+	grep -q "unconstrained endpoint" $(BUILD)/place/place_checks_selftest.log
+
+# Four-state simulation: no control output is unknown once rst_n has acted
+.PHONY: reset-x
+
+reset-x:
+	tb/kit_models.sh
+	mkdir -p $(BUILD)/reset_x
+	cd $(BUILD_DIR)/reset_x && $(FOUR_STATE_SIM) -f $(abspath build/sim/kit_models.f) \
+	    $(abspath $(RTL)) $(abspath tb/ptx_reset_x_tb.sv) --top ptx_reset_x_tb --seed 1 > run.log 2>&1 \
+	    || (tail -20 run.log; exit 1)
+	grep -q "RESET X CHECK PASS" $(BUILD)/reset_x/run.log
+
+# Sign-off runs
+SIGNOFF_CONFIG := signoff/ptx.toml
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+.PHONY: signoff-function signoff-early
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff_function
+
+signoff-early: $(call stage_db,place)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN)_place.def --out $(BUILD)/signoff_early
+
+# Continuous integration: every step runs, then a summary
+CI_STEPS := signoff-function place place-checks place-checks-selftest equiv signoff-early \
+    check-floorplan check-scan check-selftest reset-x
+
+.PHONY: ci
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	        echo "ci: $$step passed"; passed=$$((passed + 1)); \
+	    else \
+	        echo "ci: $$step FAILED"; tail -25 $(BUILD)/ci/$$step.log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -25,3 +25,8 @@ set_input_delay -clock clk_core -max 2.0 [get_ports {adc_data[*] adc_frame fault
 set_input_delay -clock clk_core -min 0.0 [get_ports {adc_data[*] adc_frame fault spi_mosi spi_cs_n}]
 set_output_delay -clock clk_core -max 1.0 [get_ports {dac_data[*] dac_frame blank spi_miso pulse_active irq}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {dac_data[*] dac_frame blank spi_miso pulse_active irq}]
+
+# Trigger
+# The pin is asynchronous and bounded in the common file. The input delay only gives the
+# synchronizer's first stage a clock, so that it is not reported as an unconstrained endpoint.
+set_input_delay -clock clk_core 0.0 [get_ports trigger]

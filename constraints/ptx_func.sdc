@@ -43,6 +43,11 @@ set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_sclk -max 45.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
+# Trigger
+# The pin is asynchronous and bounded in the common file. The input delay only gives the
+# synchronizer's first stage a clock, so that it is not reported as an unconstrained endpoint.
+set_input_delay -clock clk_core 0.0 [get_ports trigger]
+
 # Scanner status
 set_output_delay -clock clk_core -max 1.5 [get_ports {pulse_active irq}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {pulse_active irq}]
