@@ -1,9 +1,8 @@
-// Memory-polynomial predistorter with orders 1, 3 and 5 and taps 0 and 1. Each channel-sample
-// takes an eight-cycle slot: one real multiplier forms |u|^2, |u|^4 and the basis values, and
-// one complex multiplier takes the six coefficient products in the order b0, b3, b4, b5, b1, b2,
-// one per cycle, with one coefficient word read per cycle. The previous frame's basis values
-// live in an eight-entry shift register, which works because every frame sends channels 0 to 7
-// in order. At pulse start the unit first copies the eight gain words to the rotator.
+// Memory-polynomial predistorter with orders 1, 3 and 5 and taps 0 and 1. In the eight-cycle slot of
+// a channel-sample one real multiplier forms |u|^2, |u|^4 and the basis values, while one complex
+// multiplier takes the six coefficient products (order b0, b3, b4, b5, b1, b2) as the coefficient
+// words arrive, one per cycle. The previous frame's basis values sit in an eight-entry shift register,
+// which works because every frame sends channels 0 to 7 in order.
 module dpd (
     input  wire         clk,
     input  wire         rst_n,
@@ -19,20 +18,22 @@ module dpd (
 
     output reg          coef_rd_en,
     output reg  [5:0]   coef_rd_addr,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [63:0]  coef_rd_data,
+    // verilator lint_on UNUSEDSIGNAL
 
     output reg          gain_load_en,
     output reg  [2:0]   gain_load_ch,
     output wire [63:0]  gain_load_data,
 
     output reg          dac_wr_en,
-    output reg  [17:0]  dac_wr_word,
-    output reg  [2:0]   dac_inflight
+    output reg  [17:0]  dac_wr_word
 );
 
     wire         gclk;
     wire         gate_en;
 
+    reg  [1:0]   preload_wait;
     reg          preload_run;
     reg  [3:0]   preload_count;
     reg          read_delay1;
@@ -41,7 +42,9 @@ module dpd (
     reg          gain_delay2;
     reg  [2:0]   gain_ch_delay1;
     reg  [2:0]   gain_ch_delay2;
-    reg  [63:0]  coef_word;
+    reg  [15:0]  coef_re;
+    reg  [15:0]  coef_im;
+    reg  [16:0]  coef_sum;
 
     reg  [13:0]  stage;
     reg  [15:0]  u_i;
@@ -66,11 +69,13 @@ module dpd (
     reg  [7:0]   history_valid;
 
     reg  [15:0]  operand_re;
-    reg  [15:0]  operand_im;
-    reg  [31:0]  product_rr;
-    reg  [31:0]  product_ii;
-    reg  [31:0]  product_ri;
-    reg  [31:0]  product_ir;
+    reg  [16:0]  operand_diff;
+    reg  [16:0]  operand_sum;
+    reg  [32:0]  product_k1;
+    reg  [32:0]  product_k2;
+    reg  [32:0]  product_k3;
+    reg  [15:0]  next_re;
+    reg  [15:0]  next_im;
     reg  [35:0]  acc_re;
     reg  [35:0]  acc_im;
     reg  [15:0]  y_q;
@@ -87,8 +92,6 @@ module dpd (
     wire [31:0]  square_sum;
     // verilator lint_on UNUSEDSIGNAL
     wire [95:0]  history_head;
-    wire [15:0]  coef_re;
-    wire [15:0]  coef_im;
     wire [35:0]  acc_re_base;
     wire [35:0]  acc_im_base;
     wire [35:0]  acc_re_next;
@@ -108,7 +111,7 @@ module dpd (
     endfunction
 
     // clock gate
-    assign gate_en = active | pulse_start | preload_run | read_delay1 | read_delay2 | gain_delay1 | gain_delay2 | gain_load_en | rot_valid | (|stage) | dac_wr_en;
+    assign gate_en = active | pulse_start | (|preload_wait) | preload_run | read_delay1 | read_delay2 | gain_delay1 | gain_delay2 | gain_load_en | rot_valid | (|stage) | dac_wr_en;
 
     clock_gate u_clock_gate (
         .clk        (clk),
@@ -117,7 +120,8 @@ module dpd (
         .gclk       (gclk)
     );
 
-    // coefficient reads: gain preload, then six words per channel-sample
+    // coefficient reads
+    // The gain preload starts two cycles after pulse_start to give the bank swap time to settle.
     assign coef_base = {2'b00, channel, 1'b0} + {1'b0, channel, 2'b00} + 6'd8;
 
     always @(*) begin
@@ -137,8 +141,8 @@ module dpd (
         if (stage[6]) begin
             coef_offset = 3'd2;
         end
-        read_next = pulse_start | (preload_run & ~preload_count[3]) | (|stage[6:1]);
-        if (pulse_start) begin
+        read_next = preload_wait[1] | (preload_run & ~preload_count[3]) | (|stage[6:1]);
+        if (preload_wait[1]) begin
             read_addr_next = 6'd0;
         end else if (preload_run) begin
             read_addr_next = {2'b00, preload_count};
@@ -149,15 +153,19 @@ module dpd (
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
+            preload_wait <= 2'd0;
             preload_run <= 1'b0;
             preload_count <= 4'd0;
             coef_rd_en <= 1'b0;
             coef_rd_addr <= 6'd0;
             read_delay1 <= 1'b0;
             read_delay2 <= 1'b0;
-            coef_word <= 64'd0;
+            coef_re <= 16'd0;
+            coef_im <= 16'd0;
+            coef_sum <= 17'd0;
         end else begin
-            if (pulse_start) begin
+            preload_wait <= {preload_wait[0], pulse_start};
+            if (preload_wait[1]) begin
                 preload_run <= 1'b1;
                 preload_count <= 4'd1;
             end else if (preload_run) begin
@@ -169,13 +177,15 @@ module dpd (
             read_delay1 <= coef_rd_en;
             read_delay2 <= read_delay1;
             if (read_delay2) begin
-                coef_word <= coef_rd_data;
+                coef_re <= coef_rd_data[31:16];
+                coef_im <= coef_rd_data[63:48];
+                coef_sum <= {coef_rd_data[31], coef_rd_data[31:16]} + {coef_rd_data[63], coef_rd_data[63:48]};
             end
         end
     end
 
     // gain preload to the rotator
-    assign gain_load_data = coef_word;
+    assign gain_load_data = {coef_im, 16'd0, coef_re, 16'd0};
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -266,7 +276,7 @@ module dpd (
         end
     end
 
-    // previous frame's basis values, head entry = this channel
+    // previous-frame basis values
     assign history_head = history_valid[0] ? history[95:0] : 96'd0;
 
     always @(posedge gclk or negedge rst_n) begin
@@ -282,60 +292,63 @@ module dpd (
     end
 
     // complex multiplier operands
+    // The product uses three real multipliers: k1 = br*(ar+ai), k2 = ar*(bi-br), k3 = ai*(br+bi),
+    // re = k1 - k3, im = k1 + k2. The operand sums are formed when the registers load.
+    always @(*) begin
+        next_re = b2_i;
+        next_im = b2_q;
+        if (stage[4]) begin
+            next_re = b0_i;
+            next_im = b0_q;
+        end
+        if (stage[5]) begin
+            next_re = history_head[15:0];
+            next_im = history_head[31:16];
+        end
+        if (stage[6]) begin
+            next_re = history_head[47:32];
+            next_im = history_head[63:48];
+        end
+        if (stage[7]) begin
+            next_re = history_head[79:64];
+            next_im = history_head[95:80];
+        end
+        if (stage[8]) begin
+            next_re = b1_i;
+            next_im = b1_q;
+        end
+    end
+
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             operand_re <= 16'd0;
-            operand_im <= 16'd0;
-        end else begin
-            if (stage[4]) begin
-                operand_re <= b0_i;
-                operand_im <= b0_q;
-            end
-            if (stage[5]) begin
-                operand_re <= history_head[15:0];
-                operand_im <= history_head[31:16];
-            end
-            if (stage[6]) begin
-                operand_re <= history_head[47:32];
-                operand_im <= history_head[63:48];
-            end
-            if (stage[7]) begin
-                operand_re <= history_head[79:64];
-                operand_im <= history_head[95:80];
-            end
-            if (stage[8]) begin
-                operand_re <= b1_i;
-                operand_im <= b1_q;
-            end
-            if (stage[9]) begin
-                operand_re <= b2_i;
-                operand_im <= b2_q;
-            end
+            operand_diff <= 17'd0;
+            operand_sum <= 17'd0;
+        end else if (|stage[9:4]) begin
+            operand_re <= next_re;
+            operand_diff <= {next_im[15], next_im} - {next_re[15], next_re};
+            operand_sum <= {next_re[15], next_re} + {next_im[15], next_im};
         end
     end
 
     // complex multiplier and accumulation
-    assign coef_re = coef_word[31:16];
-    assign coef_im = coef_word[63:48];
     assign acc_re_base = stage[6] ? 36'd8192 : acc_re;
     assign acc_im_base = stage[6] ? 36'd8192 : acc_im;
-    assign acc_re_next = acc_re_base + {{4{product_rr[31]}}, product_rr} - {{4{product_ii[31]}}, product_ii};
-    assign acc_im_next = acc_im_base + {{4{product_ri[31]}}, product_ri} + {{4{product_ir[31]}}, product_ir};
+    assign acc_re_next = acc_re_base + {{3{product_k1[32]}}, product_k1} - {{3{product_k3[32]}}, product_k3};
+    assign acc_im_next = acc_im_base + {{3{product_k1[32]}}, product_k1} + {{3{product_k2[32]}}, product_k2};
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            product_rr <= 32'd0;
-            product_ii <= 32'd0;
-            product_ri <= 32'd0;
-            product_ir <= 32'd0;
+            product_k1 <= 33'd0;
+            product_k2 <= 33'd0;
+            product_k3 <= 33'd0;
             acc_re <= 36'd0;
             acc_im <= 36'd0;
         end else begin
             if (|stage[10:5]) begin
-                product_rr <= $signed(coef_re) * $signed(operand_re);
-                product_ii <= $signed(coef_im) * $signed(operand_im);
-                product_ri <= $signed(coef_re) * $signed(operand_im);
-                product_ir <= $signed(coef_im) * $signed(operand_re);
+                product_k1 <= $signed(operand_re) * $signed(coef_sum);
+                product_k2 <= $signed(coef_re) * $signed(operand_diff);
+                product_k3 <= $signed(coef_im) * $signed(operand_sum);
             end
             if (|stage[11:6]) begin
                 acc_re <= acc_re_next;
@@ -352,7 +365,6 @@ module dpd (
             y_q <= 16'd0;
             dac_wr_en <= 1'b0;
             dac_wr_word <= 18'd0;
-            dac_inflight <= 3'd0;
         end else begin
             if (stage[6]) begin
                 out_first <= first_word;
@@ -365,11 +377,6 @@ module dpd (
             end
             if (stage[13]) begin
                 dac_wr_word <= {out_last, 1'b0, y_q};
-            end
-            if (rot_valid & ~stage[13]) begin
-                dac_inflight <= dac_inflight + 3'd1;
-            end else if (stage[13] & ~rot_valid) begin
-                dac_inflight <= dac_inflight - 3'd1;
             end
         end
     end

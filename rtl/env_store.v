@@ -86,7 +86,7 @@ module env_store (
     end
 
     // port sharing
-    // The host owns the RAM pins only in its issue cycle, so env_unit reads need no arbitration.
+    // The host is served only while unit_active is low, so it never meets an env_unit read.
     assign ram_men[0] = host_issue ? (host_ram == 2'd0) : env_rd_en;
     assign ram_men[1] = host_issue ? (host_ram == 2'd1) : env_rd_en;
     assign ram_men[2] = host_issue ? (host_ram == 2'd2) : env_rd_en;

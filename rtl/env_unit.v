@@ -29,7 +29,7 @@ module env_unit (
     wire         gclk;
     wire         gate_en;
 
-    reg          pulse_start_q;
+    reg          settings_open;
     reg  [7:0]   len_m1;
     reg  [5:0]   interp_m1;
     reg  [15:0]  step;
@@ -53,26 +53,23 @@ module env_unit (
     reg  [16:0]  diff_i;
     reg  [16:0]  diff_q;
 
-    reg          mul_valid;
-    reg  [13:0]  mul_tag;
-    reg  [15:0]  mul_base_i;
-    reg  [15:0]  mul_base_q;
+    reg  [1:0]   mul_step;
+    reg  [15:0]  product_frac;
     reg  [15:0]  frac_i;
-    reg  [15:0]  frac_q;
 
     reg  [15:0]  interp_step;
     wire [7:0]   point_after;
     wire [2:0]   channel;
     wire [31:0]  point_word;
     wire [31:0]  next_word;
+    wire [16:0]  operand_diff;
     // verilator lint_off UNUSEDSIGNAL
-    wire [33:0]  product_i;
-    wire [33:0]  product_q;
+    wire [33:0]  product;
     // verilator lint_on UNUSEDSIGNAL
 
     // clock gate
     // The unit also keeps its clock while it has work in flight, so a late or early active cannot cut a job.
-    assign gate_en = active | pulse_start | pulse_start_q | frame_start | (|start_delay) | slot_run | diff_valid | mul_valid | env_valid;
+    assign gate_en = active | pulse_start | settings_open | frame_start | (|start_delay) | slot_run | diff_valid | (|mul_step) | env_valid;
 
     clock_gate u_clock_gate (
         .clk        (clk),
@@ -153,12 +150,13 @@ module env_unit (
     end
 
     // pulse settings and point counters
-    // Settings are taken one cycle after pulse_start, when the sequencer's latched copy is stable.
+    // Settings follow the inputs from pulse_start until the first frame job, so a latched copy
+    // that settles a few cycles after pulse_start is still taken.
     assign point_after = (point == len_m1) ? point : point + 8'd1;
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            pulse_start_q <= 1'b0;
+            settings_open <= 1'b0;
             len_m1 <= 8'd0;
             interp_m1 <= 6'd0;
             step <= 16'd0;
@@ -166,13 +164,17 @@ module env_unit (
             phase <= 6'd0;
             weight <= 16'd0;
         end else begin
-            pulse_start_q <= pulse_start;
-            if (pulse_start_q) begin
+            if (pulse_start) begin
+                settings_open <= 1'b1;
+            end else if (frame_start) begin
+                settings_open <= 1'b0;
+            end
+            if (settings_open & ~frame_start) begin
                 len_m1 <= cfg_env_len_m1;
                 interp_m1 <= cfg_interp_m1;
                 step <= interp_step;
             end
-            if (pulse_start | pulse_start_q) begin
+            if (pulse_start) begin
                 point <= 8'd0;
                 phase <= 6'd0;
                 weight <= 16'd0;
@@ -189,7 +191,7 @@ module env_unit (
         end
     end
 
-    // frame job: two point reads
+    // point reads
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             job_next <= 8'd0;
@@ -270,32 +272,28 @@ module env_unit (
     end
 
     // weight multiply
-    assign product_i = $signed(diff_i) * $signed({1'b0, job_weight});
-    assign product_q = $signed(diff_q) * $signed({1'b0, job_weight});
+    // I and Q share one multiplier on successive cycles.
+    assign operand_diff = diff_valid ? diff_i : diff_q;
+    assign product = $signed(operand_diff) * $signed({1'b0, job_weight});
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            mul_valid <= 1'b0;
-            mul_tag <= 14'd0;
-            mul_base_i <= 16'd0;
-            mul_base_q <= 16'd0;
+            mul_step <= 2'd0;
+            product_frac <= 16'd0;
             frac_i <= 16'd0;
-            frac_q <= 16'd0;
         end else begin
-            mul_valid <= diff_valid;
-            if (diff_valid) begin
-                mul_tag <= diff_tag;
-                mul_base_i <= base_i;
-                mul_base_q <= base_q;
-                frac_i <= product_i[31:16];
-                frac_q <= product_q[31:16];
+            mul_step <= {mul_step[0], diff_valid};
+            if (diff_valid | mul_step[0]) begin
+                product_frac <= product[31:16];
+            end
+            if (mul_step[0]) begin
+                frac_i <= product_frac;
             end
         end
     end
 
     // output
     // The interpolated value lies between the two points, so a 16-bit sum is exact.
-
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             env_valid <= 1'b0;
@@ -303,11 +301,11 @@ module env_unit (
             env_i <= 16'd0;
             env_q <= 16'd0;
         end else begin
-            env_valid <= mul_valid;
-            if (mul_valid) begin
-                env_tag <= mul_tag;
-                env_i <= mul_base_i + frac_i;
-                env_q <= mul_base_q + frac_q;
+            env_valid <= mul_step[1];
+            if (mul_step[1]) begin
+                env_tag <= diff_tag;
+                env_i <= base_i + frac_i;
+                env_q <= base_q + product_frac;
             end
         end
     end

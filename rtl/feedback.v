@@ -1,9 +1,8 @@
-// Feedback path: takes the ADC words, mixes each channel's fs/4 IF to baseband by the frame
-// parity, applies the half-band step and the channel's NORM gain, and writes the result to the
-// feedback half of the capture RAM for frames D to D+C-1. It also forwards the rotator output
-// to the drive half. Words are discarded after pulse start until the first word of feedback
-// frame 0 (pulse_first with sof). The per-channel filter history is an eight-entry shift
-// register, which relies on every frame carrying channels 0 to 7 in order.
+// Feedback path. After pulse_start we drop ADC words up to the first word of feedback frame 0,
+// then mix each channel's fs/4 IF to baseband by the frame parity, apply the half-band step and
+// NORM, and write frames D to D+C-1 to the feedback half of the capture RAMs. The rotator output
+// goes to the drive half. The filter history is an eight-entry shift register, which relies on
+// every frame carrying channels 0 to 7 in order.
 module feedback (
     input  wire         clk,
     input  wire         rst_n,
@@ -12,7 +11,7 @@ module feedback (
     input  wire         pulse_start,
     input  wire [18:0]  adc_rd_word,
     input  wire         adc_empty,
-    output reg          adc_rd_en,
+    output wire         adc_rd_en,
     input  wire [4:0]   cfg_loop_delay,
     input  wire [8:0]   capture_count,
     input  wire [255:0] norm,
@@ -44,8 +43,6 @@ module feedback (
     wire         gate_en;
 
     reg  [1:0]   state;
-    reg          active_q;
-    reg          pulse_start_q;
     reg  [4:0]   loop_delay;
     reg  [8:0]   window_end;
 
@@ -87,6 +84,7 @@ module feedback (
     reg          out_last;
     reg          out_stage;
     reg  [15:0]  z_i;
+    reg  [1:0]   done_delay;
 
     wire         take_word;
     wire         frame_zero;
@@ -129,7 +127,7 @@ module feedback (
     endfunction
 
     // clock gate
-    assign gate_en = active | active_q | pulse_start | pulse_start_q | (state != STATE_IDLE) | word_valid | mix_valid | filter_valid | cross_valid | out_stage | rot_valid | cap_drv_en | cap_fb_en | fb_window_done;
+    assign gate_en = active | pulse_start | (state != STATE_IDLE) | mix_valid | filter_valid | cross_valid | out_stage | rot_valid | cap_drv_en | cap_fb_en | (|done_delay) | fb_window_done;
 
     clock_gate u_clock_gate (
         .clk        (clk),
@@ -138,7 +136,7 @@ module feedback (
         .gclk       (gclk)
     );
 
-    // drive half: rotator output for frames below C
+    // drive half
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             cap_drv_en <= 1'b0;
@@ -156,29 +154,23 @@ module feedback (
     end
 
     // window state
-    // Settings are taken one cycle after pulse_start, when the sequencer's latched copy is stable.
-    // A falling active closes the window early, which is how an abort reaches this unit.
+    // D follows its input until feedback frame 0 arrives, and C is read throughout, so a latched
+    // copy that settles a few cycles after pulse_start is still taken. The window stays open
+    // until its last frame or the next pulse_start, because active may fall before the drain ends.
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            active_q <= 1'b0;
-            pulse_start_q <= 1'b0;
             loop_delay <= 5'd0;
             window_end <= 9'd0;
-            adc_rd_en <= 1'b0;
         end else begin
-            active_q <= active;
-            pulse_start_q <= pulse_start;
-            if (pulse_start_q) begin
+            if (state == STATE_SEEK) begin
                 loop_delay <= cfg_loop_delay;
-                window_end <= {4'd0, cfg_loop_delay} + capture_count - 9'd1;
             end
+            window_end <= {4'd0, loop_delay} + capture_count - 9'd1;
             if (pulse_start) begin
                 state <= STATE_SEEK;
-                adc_rd_en <= 1'b1;
-            end else if ((active_q & ~active) | (pair_done & window_last)) begin
+            end else if (pair_done & window_last) begin
                 state <= STATE_IDLE;
-                adc_rd_en <= 1'b0;
             end else if (take_word & frame_zero) begin
                 state <= STATE_RUN;
             end
@@ -186,14 +178,18 @@ module feedback (
     end
 
     // word intake
-    // The FIFO shows its head word, and a read pops it, so the popped word is registered here.
+    // The FIFO is drained at all times, also while this clock is stopped, so no stale frame waits
+    // in it for the next pulse. It shows its head word, and a read pops it, so the popped word is
+    // registered here.
+    assign adc_rd_en = 1'b1;
+
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid <= 1'b0;
             word <= 19'd0;
         end else begin
-            word_valid <= adc_rd_en & ~adc_empty;
-            if (adc_rd_en & ~adc_empty) begin
+            word_valid <= ~adc_empty;
+            if (!adc_empty) begin
                 word <= adc_rd_word;
             end
         end
@@ -301,7 +297,7 @@ module feedback (
         end
     end
 
-    // normalization: two multipliers over two cycles
+    // normalization
     // First cycle hi*fI and hq*fQ, second cycle hi*fQ and hq*fI.
     assign operand_a = filter_valid ? filter_fi : filter_fq;
     assign operand_b = filter_valid ? filter_fq : filter_fi;
@@ -339,16 +335,20 @@ module feedback (
     end
 
     // capture write and window end
+    // The window end follows the last write by two cycles, so that write has reached the RAM even
+    // after a wait in the capture store's collision buffer.
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             cap_fb_en <= 1'b0;
             cap_fb_ch <= 3'd0;
             cap_fb_addr <= 8'd0;
             cap_fb_data <= 32'd0;
+            done_delay <= 2'd0;
             fb_window_done <= 1'b0;
         end else begin
             cap_fb_en <= out_stage & out_write;
-            fb_window_done <= out_stage & out_last;
+            done_delay <= {done_delay[0], out_stage & out_last};
+            fb_window_done <= done_delay[1];
             if (out_stage) begin
                 cap_fb_ch <= out_ch;
                 cap_fb_addr <= out_addr;

@@ -419,7 +419,6 @@ module ptx_core #(
         .rot_q         (rot_q)
     );
 
-    // The sequencer counts the words in flight itself, so dac_inflight is left open.
     dpd u_dpd (
         .clk           (clk_group[GROUP_DPD]),
         .rst_n         (rst_core_n),
@@ -437,10 +436,7 @@ module ptx_core #(
         .gain_load_ch  (gain_load_ch),
         .gain_load_data(gain_load_data),
         .dac_wr_en     (dac_wr_en),
-        .dac_wr_word   (dac_wr_word),
-        // verilator lint_off PINCONNECTEMPTY
-        .dac_inflight  ()
-        // verilator lint_on PINCONNECTEMPTY
+        .dac_wr_word   (dac_wr_word)
     );
 
     // coefficient store

@@ -67,7 +67,7 @@ module rotator (
         .gclk       (gclk)
     );
 
-    // gain registers, c16 of the real and imaginary parts
+    // gain registers
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             gain_bank <= 256'd0;
@@ -95,7 +95,8 @@ module rotator (
         end
     end
 
-    // partial products: gr*xi, gi*xq, gr*xq, gi*xi
+    // partial products
+    // The order is gr*xi, gi*xq, gr*xq, gi*xi, with the rounding constant added to the first of each pair.
     assign operand_gain = (step[0] | step[2]) ? gain_re : gain_im;
     assign operand_sample = (step[0] | step[3]) ? sample_i : sample_q;
     assign product_next = $signed(operand_gain) * $signed(operand_sample);
