@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Timing is func mode at the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainty; before the clock tree the
+clocks are ideal and hold is not meaningful. Area is the standard-cell area of the placed design,
+without SRAMs and pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - r01 two lanes
+     - 92b5772
+     - placement
+     - 73,147
+     - +0.711
+     - 0
+     - (no tree)
+     - (no route)
+     - (no route)
+     - 1.340
+     - `r01_two_lanes.rst`
+   * - r02 reset check
+     - 92b5772
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r02_reset_check.rst`
+   * - r03 one lane
+     - c636ca2
+     - placement
+     - 57,575
+     - +0.644
+     - 0
+     - (no tree)
+     - (no route)
+     - (no route)
+     - 1.099
+     - `r03_one_lane.rst`
