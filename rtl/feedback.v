@@ -107,6 +107,7 @@ module feedback (
     wire [34:0]  z_i_sum;
     wire [34:0]  z_q_sum;
     wire [31:0]  norm_word;
+    reg  [255:0] norm_pulse;
     // verilator lint_on UNUSEDSIGNAL
     wire [16:0]  operand_a;
     wire [16:0]  operand_b;
@@ -269,7 +270,16 @@ module feedback (
     // half-band step and NORM select
     assign near_times9 = {mix_near[17], mix_near, 3'b000} + {{4{mix_near[17]}}, mix_near};
     assign filter_sum = near_times9 - {{4{mix_far[17]}}, mix_far} + 22'd8;
-    assign norm_word = norm[mix_ch*32 +: 32];
+    assign norm_word = norm_pulse[mix_ch*32 +: 32];
+
+    // NORM as it stood at pulse start, so a host write in mid-pulse waits for the next pulse
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            norm_pulse <= {8{32'h0000_4000}};
+        end else if (pulse_start) begin
+            norm_pulse <= norm;
+        end
+    end
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin

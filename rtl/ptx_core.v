@@ -1,7 +1,6 @@
 // Core: clocks and resets, host port, sequencer, drive and feedback paths, stores, engine and memory test
-// Each unit runs on the group clock of its region. Group 0 holds the feedback, the capture store and
-// lane 0 of the engine, group 1 the other lanes, group 2 the drive path with the envelope and
-// coefficient stores, and group 3 the host port, sequencer, converter core side and memory test.
+// Each unit runs on one of the four group clocks. The groups are balanced by scan flop count, so the
+// GROUP_ constants below, not the floorplan regions, decide which unit sits in which group.
 module ptx_core #(
     parameter LANES = 1
 ) (
@@ -111,6 +110,8 @@ module ptx_core #(
     wire [7:0]  pulse_env_len_m1;
     wire [5:0]  pulse_interp_m1;
     wire [4:0]  pulse_loop_delay;
+    wire [4:0]  pulse_step_shift;
+    wire        host_busy;
     wire [8:0]  capture_count;
     wire        frame_start;
     wire [13:0] frame_index;
@@ -255,7 +256,8 @@ module ptx_core #(
         .cap_host_rdata    (cap_host_rdata),
         .cap_host_done     (cap_host_done),
         .coef_host_rdata   (coef_host_rdata),
-        .coef_host_done    (coef_host_done)
+        .coef_host_done    (coef_host_done),
+        .host_busy         (host_busy)
     );
 
     // sequencer
@@ -272,6 +274,8 @@ module ptx_core #(
         .cfg_env_len_m1    (cfg_env_len_m1),
         .cfg_interp_m1     (cfg_interp_m1),
         .cfg_loop_delay    (cfg_loop_delay),
+        .cfg_step_shift   (cfg_step_shift),
+        .host_busy        (host_busy),
         .cmd_set_valid     (cmd_set_valid),
         .cmd_clear_valid   (cmd_clear_valid),
         .frame_tick        (frame_tick),
@@ -297,6 +301,7 @@ module ptx_core #(
         .pulse_env_len_m1  (pulse_env_len_m1),
         .pulse_interp_m1   (pulse_interp_m1),
         .pulse_loop_delay  (pulse_loop_delay),
+        .pulse_step_shift  (pulse_step_shift),
         .capture_count     (capture_count),
         .frame_start       (frame_start),
         .frame_index       (frame_index),
@@ -626,7 +631,7 @@ module ptx_core #(
         .update_abort  (update_abort),
         .target_bank   (target_bank),
         .capture_count (capture_count),
-        .cfg_step_shift(cfg_step_shift),
+        .cfg_step_shift(pulse_step_shift),
         .update_busy   (update_busy),
         .update_done   (update_done),
         .lane_rd_en    (lane_rd_en),

@@ -74,7 +74,8 @@ module regs (
     input  wire [63:0]  cap_host_rdata,
     input  wire         cap_host_done,
     input  wire [63:0]  coef_host_rdata,
-    input  wire         coef_host_done
+    input  wire         coef_host_done,
+    output wire         host_busy
 );
 
     localparam [1:0] STATE_IDLE = 2'd0;
@@ -129,6 +130,8 @@ module regs (
 
     // A second request is held off by not updating toggle_seen until the first one is finished.
     reg busy;
+
+    assign host_busy = busy;
 
     assign request = (toggle_sync != toggle_seen) && !busy;
 

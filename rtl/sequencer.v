@@ -13,6 +13,8 @@ module sequencer (
     input  wire [7:0]  cfg_env_len_m1,
     input  wire [5:0]  cfg_interp_m1,
     input  wire [4:0]  cfg_loop_delay,
+    input  wire [4:0]  cfg_step_shift,
+    input  wire        host_busy,
     input  wire        cmd_set_valid,
     input  wire        cmd_clear_valid,
     input  wire        frame_tick,
@@ -36,6 +38,7 @@ module sequencer (
     output wire [7:0]  pulse_env_len_m1,
     output wire [5:0]  pulse_interp_m1,
     output wire [4:0]  pulse_loop_delay,
+    output wire [4:0]  pulse_step_shift,
     output wire [8:0]  capture_count,
     output wire        frame_start,
     output wire [13:0] frame_index,
@@ -79,6 +82,8 @@ module sequencer (
     wire        trigger_sync;
     reg         trigger_prev;
     wire        trigger_edge;
+    wire        trigger_request;
+    wire        trigger_hold;
 
     // state and banks
     reg  [1:0]  state;
@@ -97,6 +102,8 @@ module sequencer (
     reg  [7:0]  env_len_m1_q;
     reg  [5:0]  interp_m1_q;
     reg  [4:0]  loop_delay_q;
+    reg  [4:0]  step_shift_q;
+    reg         trigger_pending;
     wire [15:0] frames;
     wire [13:0] frames_m1_full;
     reg  [13:0] frames_m1_q;
@@ -176,6 +183,16 @@ module sequencer (
         end
     end
 
+    // A trigger that meets a host memory access waits for it to finish, because the access was
+    // granted against the idle state and the pulse would take its memory port away.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trigger_pending <= 1'b0;
+        end else begin
+            trigger_pending <= trigger_hold;
+        end
+    end
+
     assign trigger_edge = trigger_sync & !trigger_prev;
 
     // decisions
@@ -185,8 +202,10 @@ module sequencer (
     assign in_update = (state == UPDATE);
 
     assign start_allowed = ctrl_pulse_en & !fault_level & !cnv_in_reset & !cnv_rst_req_q & !mbist_busy;
-    assign start = trigger_edge & (in_idle | in_update) & start_allowed;
-    assign ignored = trigger_edge & !start;
+    assign trigger_request = trigger_edge | trigger_pending;
+    assign trigger_hold = trigger_request & host_busy & (in_idle | in_update) & start_allowed;
+    assign start = trigger_request & !host_busy & (in_idle | in_update) & start_allowed;
+    assign ignored = trigger_request & !start & !trigger_hold;
 
     assign abort_fault = fault_event & (in_pulse | in_drain);
     assign abort_watchdog = (in_pulse | in_drain) & !frame_tick & (watchdog_count == WATCHDOG_LAST);
@@ -277,6 +296,7 @@ module sequencer (
             env_len_m1_q <= 8'd0;
             interp_m1_q <= 6'd0;
             loop_delay_q <= 5'd0;
+            step_shift_q <= 5'd0;
             frames_m1_q <= 14'd0;
             capture_count_q <= 9'd1;
         end else begin
@@ -284,6 +304,7 @@ module sequencer (
                 env_len_m1_q <= cfg_env_len_m1;
                 interp_m1_q <= cfg_interp_m1;
                 loop_delay_q <= cfg_loop_delay;
+                step_shift_q <= cfg_step_shift;
             end
             frames_m1_q <= frames_m1_full;
             if (frames >= 16'd256) begin
@@ -452,6 +473,7 @@ module sequencer (
     assign pulse_env_len_m1 = env_len_m1_q;
     assign pulse_interp_m1 = interp_m1_q;
     assign pulse_loop_delay = loop_delay_q;
+    assign pulse_step_shift = step_shift_q;
     assign capture_count = capture_count_q;
     assign frame_start = frame_start_q;
     assign frame_index = frame_index_q;
