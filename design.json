@@ -71,7 +71,9 @@
     "top": "ptx_tb",
     "files": [
       "model/ptx_model.sv",
-      "tb/*.sv"
+      "tb/ptx_pins.sv",
+      "tb/ptx_bench.sv",
+      "tb/ptx_tb.sv"
     ],
     "inc": [],
     "data": [],
