@@ -5,8 +5,9 @@ PTX design review
 Before design work the plan was reviewed against the requirements by readers who had no part in it, and
 each fault they could show with a concrete case was fixed in the plan. R1 to R15 are those findings. R16
 to R21 came from a second reading of the plan and are fixed in *PTX specification* in the same way. The
-table keeps each case, its severity, the fix and the run that covers it. A run marked planned is not yet
-in the testbench or the flow.
+table keeps each case, its severity, the fix and the run that covers it. Testbench runs are named by
+their plusarg and layout checks by their make target. A run marked planned is not yet in the testbench
+or the flow.
 
 .. list-table::
    :header-rows: 1
@@ -24,84 +25,85 @@ in the testbench or the flow.
      - high
      - The feedback is normalized before capture, so the error is the subtraction z - u. Each lane has
        a basis pipeline beside its complex multiplier, which forms seven products per sample.
-     - ``+test=workload`` (planned)
+     - ``+test=workload``
    * - R2
      - With D = 6 the feedback of window frames 0 to 5 wraps into capture words 250 to 255, which pairs
        full drive with no feedback, and the gain comes out 2.3% low.
      - medium
      - Feedback frame j is written to word j - D only for D <= j < D + C, D is 0 to 31, and the update
        starts after the window closes.
-     - ``+test=loop_delay`` at D = 0 and 31 (planned)
+     - ``+test=loop_delay`` at D = 0 and 31
    * - R3
      - The update budget was counted from the start of correlation, which waits for the loop delay, the
        FIFOs and the filter. An update of 19,900 cycles then ends after a trigger at 20,000.
      - medium
      - The figure is counted from dac_frame of the last pulse frame to irq, drain included (*PTX specification*,
        section Throughput).
-     - ``+test=workload`` at D = 31 (planned)
+     - ``+test=workload`` at D = 31
    * - R4
      - ADC words that arrive in a 150 us gap overflow the ADC FIFO, and the words dropped at the next
        pulse move later words to the wrong channel.
      - high
      - The ADC side writes whole frames only, from adc_frame, and only once capture is armed and the
        pulse has started.
-     - ``+test=long_gap`` (planned)
+     - ``+test=long_gap``
    * - R5
      - A host write to the shadow bank in the gap is overwritten by the engine, and a write to the active
        bank is lost in the swap.
      - medium
      - update_en, a busy state, shadow writes refused while busy with a sticky event, and a valid mark
        that the swap needs and clears.
-     - ``+test=collisions`` (planned)
+     - ``+test=collisions``
    * - R6
      - With the SPI reset released by a synchronizer on spi_sclk, the first frame after reset loses two
        bits of its command.
      - high
      - The SPI shift logic is reset while rst_n is low or spi_cs_n is high and leaves reset at the
        falling edge of spi_cs_n.
-     - ``+test=spi_first`` (planned)
+     - ``+test=spi_first``
    * - R7
      - A fault in samples 100 to 149 pairs full drive with near-zero feedback, and the update raises the
        gain of the next pulse by up to 1.9 dB.
      - high
      - A fault during a pulse marks the capture invalid, so no update and no swap follow, with an event
        and an interrupt.
-     - ``+test=fault`` (planned)
+     - ``+test=fault``
    * - R8
      - With clk_cnv stopped in slot 9 the core waits forever with blank low, and sends the rest of the
        pulse without a trigger when the clock returns.
      - high
      - A frame-tick watchdog and a cnv_reset write abort the pulse. The converter reset sets blank
        asynchronously, and only a new trigger starts a pulse.
-     - ``+test=clk_cnv_stop``, ``+test=resets`` (planned)
+     - ``+test=clk_cnv_stop``, ``+test=resets``
    * - R9
      - A trigger before the last shadow write swaps in a half-written set while the engine goes on
        writing the bank that is now active.
      - medium
      - The engine latches its target bank, a trigger aborts a running update, and the swap needs the
        valid mark.
-     - ``+test=collisions`` (planned)
+     - ``+test=collisions``
    * - R10
      - In shift the macros' MEN, WEN and address pins follow shifting flops, so the macros are written
        at 25 MHz and every read register captures X.
      - medium
      - MEN and the BIST enables are forced low while scan_en is high. One test_mode mux may stand before
        each read register, timed at the slow corner.
-     - scan check, assertion in the shift simulation (planned)
+     - SRAM enable check in the shift simulation, ``make scan-sim`` (planned)
    * - R11
      - With scan_en as the test enable of the group gates every group gets the 100 MHz pad clock in
        shift, and the phase counter drifts by one after each capture pulse.
      - medium
      - The group gates have their test enable tied low and take the enable given in *PTX specification*,
        section Clocks and modes. The counter is cleared while scan_en is low.
-     - scan check of group clock order and spacing (planned)
+     - ``make check-scan`` (every chain flop on its own group's clock), group clock order and spacing
+       in the shift simulation, ``make scan-sim`` (planned)
    * - R12
      - The east edge needs 2,720 um for its 26 pads, corners and edge spacing, so a 2.5 mm die holds
        neither the pad row nor the core.
      - high
      - The die is 2.8 mm square, set by the pad ring, with the core centred (*PTX specification*, section
        Pins and pads).
-     - floorplan check (planned)
+     - ``make check-floorplan``
    * - R13
      - About 3,800 SRAM write pins, each about 0.25 ns short of hold at the fast corner, need about
        62,000 um2 of delay cells, 8.3% of the cell area against a 10% limit that also covers capture
@@ -109,21 +111,21 @@ in the testbench or the flow.
      - high
      - Two mask nets per capture macro and a few background nets for BIST data and mask, padded once
        ahead of the fan-out, and SRAM clocks taken slightly early within the skew target.
-     - hold-buffer share script (planned)
+     - ``make check-hold``
    * - R14
      - Four chains per group within 5% of each other leave each group 24.1 to 25.9% of the flops,
        while corr_engine alone is about 31% of the cells.
      - medium
-     - Groups are formed by flop count per region with corr_engine split by lane, and the flop table
-       per group is published with the first synthesis.
-     - scan check of group shares and chain lengths (planned)
+     - Groups are formed by flop count, not by region, with the group of each unit set in the core, and
+       the share of each group in the placed design is given in *PTX specification*, section Scan.
+     - ``make check-scan``
    * - R15
      - The west core edge was given both to the capture column and to the ADC half of the converter
        interface, which left only the channel mouths.
      - medium
      - A 60 um strip west of the column holds the ADC and fault pin registers, and the ADC FIFO storage
        sits beside the feedback unit.
-     - floorplan check and placement picture (planned)
+     - ``make check-floorplan`` (capture column and west strip), placement picture (``make picture``)
    * - R16
      - The engine fitted the rotator gain and a_0 from the same product. With a loop gain of 0.8 both
        reach 1.25, so the output is 1.25 times what the host asked for, and a loop phase error turns the
@@ -131,38 +133,40 @@ in the testbench or the flow.
      - high
      - The engine copies the gain words unchanged and fits only the six predistorter coefficients from
        the drive u after the rotator. The seventh product is the error energy.
-     - ``+test=workload``, gain words checked unchanged over several updates (planned)
+     - ``+test=workload``, gain words checked unchanged over several updates
    * - R17
      - The IF phase turns 180 degrees per frame and runs on between pulses, but the mixer started afresh
        with each pulse. A pulse that starts on an odd frame gives z = -u and e = -2u.
      - high
      - A parity bit toggles at every adc_frame from converter reset on, travels with each ADC frame and
        selects the mixer sign. NORM is calibrated again after every converter reset.
-     - ``+test=long_gap`` with an odd number of frames in the gap (planned)
+     - ``+test=long_gap``, a gap with an odd number of frames (planned)
    * - R18
      - The group gate enables came from the phase counter and test_mode only. In capture the counter is
        cleared, which looks like the first shift phase, so only group 0 receives the capture pulse.
      - high
      - The enable term !scan_en opens all four gates in capture.
-     - scan check with one load, capture and unload through flops of every group (planned)
+     - shift simulation with one load, capture and unload through flops of every group,
+       ``make scan-sim`` (planned)
    * - R19
      - An update overwrites a host set that waits for its swap. An update aborted after two channels
        leaves the host's mark set, and the swap brings in a mix of two sets.
      - high
      - No update starts while the mark is set (update_skipped), set-valid is refused while the engine is
        busy, and only a complete update or the host command sets the mark.
-     - ``+test=collisions`` (planned)
+     - ``+test=collisions``
    * - R20
      - The plan did not say that a fault ends the pulse, so RF could return when the fault pin falls.
        A watchdog or cnv_reset abort left the capture valid, so the engine could fit mixed data.
      - high
      - A fault, the watchdog and cnv_reset all end the pulse, close the feedback window, mark the capture
        invalid and hold blank until a new trigger with the fault pin low.
-     - ``+test=fault``, ``+test=clk_cnv_stop`` (planned)
+     - ``+test=fault``, ``+test=clk_cnv_stop``
    * - R21
      - Feedback frame 0 was chosen by a capture enable synchronized from the core clock, so it could be
        one ADC frame later in one pulse than in the next, and every z was stored beside the wrong u.
      - medium
-     - Feedback frame 0 is chosen in the converter domain from the DAC side's started flag, and capture
-       is armed well before the first DAC frame.
-     - ``+test=loop_delay`` over all 25 adc_frame phases (planned)
+     - Feedback frame 0 is chosen in the converter domain from the rising edge of the DAC side's running
+       flag, as the first ADC frame whose adc_frame comes in the same cycle as dac_frame of pulse frame
+       0 or later, and capture is armed well before the first DAC frame.
+     - ``+test=loop_delay`` at one adc_frame phase, all 25 phases (planned)

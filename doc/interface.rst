@@ -85,7 +85,7 @@ edge of the clock named.
      - north
      - sg13g2_IOPadOut16mA
      - spi_sclk
-     - launched at the rising edge, valid within 45 ns
+     - launched at the rising edge, valid within 45 ns, low while spi_cs_n is high
    * - ``rst_n``
      - in
      - north
@@ -173,10 +173,10 @@ are counted from 1 at the first rising edge after spi_cs_n falls.
      - at edge 24
 
 In a read frame spi_miso carries bit 31 from edge 32 to edge 33, so the host samples bit 31 at edge 33
-and bit 0 at edge 64. Before edge 32 and outside read frames spi_miso is 0. The core answers a read
-within 60 core cycles, well inside the eight dummy bits (800 ns, 106 core cycles at 10 MHz). Any other
-command issues nothing, a frame cut short by spi_cs_n rising issues nothing, and bits after the last
-data bit are ignored. The first frame may start 1 us after rst_n rises.
+and bit 0 at edge 64. Before edge 32, outside read frames and whenever spi_cs_n is high, spi_miso is 0.
+The core answers a read within 60 core cycles, well inside the eight dummy bits (800 ns, 106 core
+cycles at 10 MHz). Any other command issues nothing, a frame cut short by spi_cs_n rising issues
+nothing, and bits after the last data bit are ignored. The first frame may start 1 us after rst_n rises.
 
 As an example, this write sets PULSE_CFG to 0x0802_033F, which is N = 64 points, L = 4, D = 2 and
 s = 8::
@@ -196,7 +196,8 @@ Register map
 ------------
 
 Registers are 32 bits wide at word addresses. Unmapped addresses read 0 and ignore writes. Reserved
-bits read 0. Every register resets to 0 except ID and NORM.
+bits read 0. Every register resets to 0 except ID, NORM and STATUS.cnv_in_reset, which reads 1 until
+the converter domain has left reset.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +238,8 @@ bits read 0. Every register resets to 0 except ID and NORM.
    * - 0x0007
      - UPDATE_CYCLES
      - RO
-     - core cycles from the DAC side's end-of-pulse report to the last shadow write of the last update
+     - [19:0] core cycles from the DAC side's end-of-pulse report to the last shadow write of the last
+       completed update, held at 0xF_FFFF if the count reaches it
    * - 0x0008
      - MBIST_RESULT
      - RO
@@ -249,7 +251,8 @@ bits read 0. Every register resets to 0 except ID and NORM.
    * - 0x0018 + c
      - ERR_ENERGY[c]
      - RO
-     - error energy acc_6[39:8] of channel c from the last complete update
+     - error energy acc_6[39:8] of channel c, written when an update finishes that channel. An update
+       aborted later keeps the values of the channels it has finished.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -306,7 +309,7 @@ bits read 0. Every register resets to 0 except ID and NORM.
      - synchronized fault register
    * - 5
      - cnv_in_reset
-     - the core side of the converter FIFOs is in reset
+     - the core side of the converter FIFOs is in reset or was released less than 16 core cycles ago
    * - 6
      - mbist_busy
      - MBIST is running
@@ -328,13 +331,14 @@ bits read 0. Every register resets to 0 except ID and NORM.
      - the engine has written the last shadow word
    * - 2
      - update_skipped
-     - an update was due but the shadow bank was marked valid
+     - a drain ended with CTRL.update_en = 1 while the shadow bank was marked valid, so no update
+       started
    * - 3
      - update_aborted
      - a trigger started a pulse during an update
    * - 4
      - fault_abort
-     - a fault ended a pulse in PULSE or DRAIN
+     - a fault, or a DAC FIFO underflow, ended a pulse in PULSE or DRAIN
    * - 5
      - watchdog_abort
      - no frame tick for 134 core cycles in PULSE or DRAIN
@@ -355,7 +359,8 @@ bits read 0. Every register resets to 0 except ID and NORM.
      - MBIST has finished with a bit of MBIST_RESULT set
    * - 11
      - access_refused
-     - a memory window access or a command refused by the rules below
+     - a memory window access or a command refused by the rules below, or a memory window access that
+       its store did not answer in time
 
 .. list-table:: COMMAND
    :header-rows: 1
@@ -408,7 +413,10 @@ For example, point 5 of channel 3 is in envelope memory 1, half 1 of word 5, at 
 feedback half at 0x2000 + 3072 + 14 + 1 = 0x2C0F, as ``{z.q, z.i}``.
 
 A refused read returns 0 and a refused write does nothing. Every refusal sets EVENTS.access_refused,
-except the two shadow cases marked below, which set EVENTS.shadow_write_refused.
+except the two shadow cases marked below, which set EVENTS.shadow_write_refused. An allowed access is
+sent to its memory store, whose answer times are given in *PTX specification*, section Memories. If a
+store has not answered 48 core cycles after the request, the access ends as refused: a read
+returns 0 and EVENTS.access_refused is set.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +491,8 @@ Host against the pulse and the update
      - accepted at any time. During an update the update goes on and sets the mark when it completes.
    * - clear shadow_valid in the same cycle as the engine's last write
      - the mark is set, because the set wins
+   * - set and clear shadow_valid in one COMMAND write
+     - the clear wins and the mark is clear
    * - clear shadow_valid in the same cycle as a pulse start
      - the order is free, and the pulse either swaps or does not. The active bank is never a mix.
    * - start MBIST outside IDLE, or while MBIST runs
@@ -530,8 +540,11 @@ Fault, converter reset and converter clock
        with fault_abort, the capture is invalid, no update and no swap follow, and the converter reset
        is held for 16 core cycles. The bus stays blank until a new trigger with fault low.
    * - fault rises in IDLE or UPDATE
-     - the bus is already blank. The DAC side starts no pulse frame while fault_q is high, triggers are
-       ignored while fault_level is 1, and a running update goes on.
+     - the bus is already blank. The DAC side starts no pulse frame until fault_q is low and its FIFO is
+       empty, triggers are ignored while fault_level is 1, and a running update goes on.
+   * - DAC FIFO underflow during a pulse
+     - the frame is blank, the DAC side stops until a converter reset whatever the fault pin does, and
+       the pulse ends with fault_abort as for a fault. It cannot happen at the specified clocks.
    * - fault falls after an abort
      - nothing restarts. RF returns only with a new pulse.
    * - CTRL.cnv_reset written to 1 during PULSE or DRAIN
@@ -552,9 +565,10 @@ MBIST
 
 MBIST runs only from IDLE. While it runs, every memory window access is refused with access_refused and
 every trigger is ignored with trigger_ignored. Registers, the shadow-valid commands and CTRL.cnv_reset
-work as usual, because MBIST uses only the memories. rst_n stops MBIST and clears MBIST_RESULT. At the
-end mbist_done is set, and mbist_fail too if any result bit is set. Afterwards every memory holds the
-last test pattern, so the host must load envelopes and coefficients again before the next pulse.
+work as usual, because MBIST uses only the memories. rst_n stops MBIST and clears MBIST_RESULT, and each
+run clears MBIST_RESULT when it starts. At the end mbist_done is set, and mbist_fail too if any result
+bit is set. Afterwards every memory holds the last test pattern, so the host must load envelopes and
+coefficients again before the next pulse.
 
 
 Resets
@@ -578,13 +592,14 @@ only zero with blank high.
      - an SPI frame that starts 1 us after rst_n rises is accepted. A trigger is then ignored until the
        host sets CTRL.pulse_en.
    * - cnv_reset (CTRL bit or the abort stretch)
-     - resets the DAC and ADC sides, both FIFOs and the frame parity. The DAC pins go to 0 with blank
-       high and dac_frame low at once. STATUS.cnv_in_reset is 1 while the core side is in reset. The
+     - resets the DAC and ADC sides, both FIFOs and the frame parity, so the first ADC frame after it
+       has parity 0. The DAC pins go to 0 with blank high and dac_frame low at once.
+       STATUS.cnv_in_reset is 1 while the core side is in reset and for 16 core cycles after. The
        registers, memories, engine and SPI port are not affected. Because the parity restarts, the host
        must calibrate NORM again.
      - a trigger in the first core cycle after cnv_in_reset falls starts a pulse normally. The DAC side
        counts slot 0 from its own release, so the first dac_frame comes within one frame.
    * - spi_cs_n high
-     - resets the SPI shift logic only. A frame cut short issues nothing, and the request, address and
-       data holding registers keep the last request.
+     - resets the SPI shift logic only and holds spi_miso low. A frame cut short issues nothing, and the
+       request, address and data holding registers keep the last request.
      - the first rising spi_sclk edge after spi_cs_n falls is bit 1 of the new frame

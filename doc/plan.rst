@@ -37,15 +37,15 @@ in a column against the west core edge.
      - no
    * - ``spi_slave``
      - SPI mode 0 shift logic and the holding registers of one request
-     - 3
+     - 2
      - no
    * - ``regs``
      - register file, memory windows and their access rules, interrupt
-     - 3
+     - 1
      - no
    * - ``sequencer``
      - trigger synchronizer, pulse states, frame jobs, watchdog, aborts, update control, bank swap
-     - 3
+     - 1
      - no
    * - ``env_unit``
      - reads the envelope memories and interpolates by 1 to 64
@@ -53,7 +53,7 @@ in a column against the west core edge.
      - yes
    * - ``rotator``
      - complex gain and phase per channel, set by the host
-     - 2
+     - 3
      - yes
    * - ``dpd``
      - memory-polynomial predistorter, orders 1, 3 and 5, taps 0 and 1
@@ -68,8 +68,8 @@ in a column against the west core edge.
      - 0
      - yes
    * - ``corr_engine``
-     - LANES correlation lanes and the coefficient update
-     - 0 and 1
+     - one correlation lane (LANES = 1) and the coefficient update
+     - 1
      - yes
    * - ``mbist``
      - March C- test of the 14 memories through their BIST ports
@@ -77,7 +77,7 @@ in a column against the west core edge.
      - yes
    * - ``env_store``, ``coef_store``, ``capture_store``
      - the 14 SRAM macros with their read registers, port muxes and BIST compare
-     - 2, 2, 0
+     - 3, 3, 0
      - no
 
 The drive path is ``env_unit``, ``rotator``, ``dpd`` and the DAC FIFO in ``cnv_if``. The core handles
@@ -97,14 +97,16 @@ predistorter coefficients of each channel.
 The feedback IF is 1 MHz, a quarter of the 4 MS/s real sample rate per channel, so mixing is a choice
 of sign and of I or Q. The IF phase advances by 180 degrees per frame. The ADC side of ``cnv_if`` keeps
 a parity bit that toggles at every ``adc_frame`` from converter reset on, and passes it with each ADC
-frame through the FIFO, where it selects the mixer sign. Because the parity counts frames since the
+frame through the FIFO, where it selects the mixer sign. The first ADC frame after the converter reset
+has parity 0, the next one parity 1, and so on. Because the parity counts frames since the
 converter reset, the relation between parity and the external IF is fixed until the next converter
 reset, and the host must calibrate the NORM registers again after every converter reset.
 
-The correlation engine starts after the feedback window has closed. Each lane reads the active gain and
-coefficients of a channel, walks through the C captured samples at one product per cycle and seven
-products per sample, and writes the gain copy and six new coefficients to the shadow bank. The seventh
-product of each sample is the error energy, which the host reads as ERR_ENERGY.
+The correlation engine starts after the feedback window has closed. Its lane walks through the C
+captured samples of a channel at one product per cycle and seven products per sample. It then reads the
+active gain and coefficients of the channel and writes the gain copy and six new coefficients to the
+shadow bank, one read and one write in turn on the coefficient port. The seventh product of each sample
+is the error energy, which the host reads as ERR_ENERGY.
 
 
 Pulse sequence
@@ -118,18 +120,22 @@ that starts a pulse aborts the update first.
 At the start of a pulse the sequencer swaps the banks if the shadow bank is marked valid, and clears the
 mark. It latches PULSE_CFG, so N = env_len_m1 + 1 points, L = interp_m1 + 1, S = N * L frames,
 C = min(S, 256) captured samples, loop delay D and the step shift s are fixed for the pulse and the
-update after it. CTRL.update_en is read when it is used, at the end of the drain. The predistorter
-loads the eight rotator gains from the active bank, and the first frame job starts 32 core cycles after
-the pulse start. Frame jobs follow each other as long as the DAC FIFO has room for the next
-channel-sample's two words, counting words still in the pipeline.
+update after it. The units take the latched copies, so a host write to PULSE_CFG during a pulse
+affects only the next pulse. CTRL.update_en is read when it is used, at the end of the drain.
+
+The pulse_start strobe comes one core cycle after the trigger edge is accepted. The predistorter then
+loads the eight rotator gains from the active bank, and the first frame job starts exactly 32 core
+cycles after pulse_start. A frame job is issued when the previous one has had its 64 cycles and the DAC
+FIFO has room for all 16 words of the frame, counting the words still in the drive path.
 
 PULSE ends when the DAC side reports that the last pulse frame has gone out. The sequencer then enters
 DRAIN, in which the feedback window completes. The window-done event is kept as a flag from the pulse
-start on, because for S > C + D the window closes while the pulse is still running, and DRAIN then ends
-at once. At the end of DRAIN an update starts if CTRL.update_en is 1 and the shadow bank is not marked
-valid. If CTRL.update_en is 1 but the mark is set, the update is skipped with EVENTS.update_skipped, so
-a set loaded by the host is not overwritten. UPDATE ends with the engine's last shadow write, which sets the valid mark
-and EVENTS.update_done and latches UPDATE_CYCLES.
+start on, because for S > 256 + D the window closes while the pulse is still running, and DRAIN then
+ends at once. At the end of DRAIN an update starts if CTRL.update_en is 1 and the shadow bank is not
+marked valid. If CTRL.update_en is 1 but the mark is set, the update is skipped with
+EVENTS.update_skipped, so a set loaded by the host is not overwritten. With CTRL.update_en at 0 the
+sequencer returns to IDLE and raises no event. UPDATE ends with the engine's last shadow write, which
+sets the valid mark and EVENTS.update_done and latches UPDATE_CYCLES.
 
 A pulse is aborted by a fault event in PULSE or DRAIN, by the watchdog, or by a write of 1 to
 CTRL.cnv_reset in PULSE or DRAIN. The watchdog runs in PULSE and DRAIN and fires when 134 core cycles
@@ -146,25 +152,32 @@ Pipeline and frame timing
 The DAC side of ``cnv_if`` counts slots 0 to 24 of clk_cnv from converter reset on, and dac_frame is
 high in slot 0 of every frame, also between pulses. In a pulse frame, slots 0 to 15 carry the 16 words
 of the frame (slot 2c is the I word of channel c and slot 2c+1 its Q word), slots 16 to 24 carry zero,
-and blank is low for all 25 slots. A pulse starts at a slot 0 when the DAC FIFO holds at least 16 words
-and its head word is marked first. After that each frame takes its 16 words at slot 0. At the slot 0
-after the frame marked last, blank goes high and the DAC side reports the end of the pulse to the core.
+and blank is low for all 25 slots. Each DAC FIFO word is ``{last, first, data}``. The predistorter
+marks first on the I word of channel 0 in frame 0 and last on the Q word of channel 7 in frame S-1. A
+pulse starts at a slot 0 when the DAC FIFO holds at least 16 words and its head word is marked first.
+After that each frame takes its 16 words at slot 0, and the DAC side takes the last mark from any word
+of the frame. At the slot 0 after the frame marked last, blank goes high and the DAC side reports the
+end of the pulse to the core.
 
 The fault pin is registered on clk_cnv in the west pin strip (fault_q). While fault_q is high the DAC
 output registers load zero and blank loads 1 at the next edge, so blank is high two converter edges after
 the pin rises, inside the three-cycle limit with the pin register counted. The DAC side then stops and
 sends no pulse frame until a converter reset, or until fault_q is low and the DAC FIFO is empty. A pulse
-frame that finds fewer than 16 words at its slot 0 stops the DAC side in the same way until a converter
-reset (this cannot happen at the specified clock rates). The core sees both through one synchronized stop
-flag, whose rising edge is the fault event, and STATUS.fault_level shows the synchronized fault_q alone.
-The output registers dac_data, dac_frame and blank have no logic after them.
+frame that finds fewer than 16 words at its slot 0 blanks the bus and stops the DAC side until a
+converter reset, whatever fault_q does (this cannot happen at the specified clock rates). The core sees
+both through one synchronized stop flag, whose rising edge is the fault event, so an underflow ends the
+pulse with EVENTS.fault_abort. STATUS.fault_level shows the synchronized fault_q alone. The output
+registers dac_data, dac_frame and blank have no logic after them.
 
 The ADC side registers adc_data and adc_frame at the pins. An ADC frame is the 16 words in the slots 0
-to 15 that start with adc_frame. The phase of adc_frame relative to dac_frame is free. The DAC side sets
-a started flag at slot 0 of pulse frame 0, and because the ADC and DAC sides run on the same clk_cnv in
-functional mode the flag passes to the ADC side directly, flop to flop. Feedback frame 0 is the first ADC
-frame that starts at or after the flag arrives, and the choice depends only on converter-domain timing.
-The capture enable from the core is raised at the pulse start, at least 32 core cycles and one FIFO fill
+to 15 that start with adc_frame. The phase of adc_frame relative to dac_frame is free. The DAC side
+raises a running flag at the same edge that puts dac_frame of pulse frame 0 on the pin, and because the
+ADC and DAC sides run on the same clk_cnv in functional mode the flag passes to the ADC side directly,
+flop to flop. The ADC side acts on its rising edge. Feedback frame 0 is the first ADC frame whose
+adc_frame is high at the pin in the same converter cycle as dac_frame of pulse frame 0, or later, so the
+choice depends only on converter-domain timing. For example, if adc_frame comes one cycle before
+dac_frame of pulse frame 0, that ADC frame is skipped and feedback frame 0 starts 25 cycles later. The
+capture enable from the core is raised at the pulse start, at least 32 core cycles and one FIFO fill
 before the first DAC frame, so its synchronizer delay never moves the choice. Only whole frames are
 written to the ADC FIFO, each word as ``{pulse_first, sof, parity, data}``.
 
@@ -390,9 +403,13 @@ about a tenth of the remaining error at half scale.
 Lanes
 -----
 
-Lane l handles channels l, l + LANES and so on, in order. For each channel it reads seven active words
-(the gain and a_0 to a_5), runs the C samples at seven cycles each, and writes seven shadow words. The
-update is done after the last write of every lane.
+The engine has LANES = 1, so one lane handles channels 0 to 7 in order. For each channel it runs the C
+samples at seven cycles each and then hands the channel to the write-back on the coefficient port. The
+write-back reads the seven active words (the gain and a_0 to a_5, full 32 bits) and writes the seven
+shadow words, one read and one write in turn, and the lane starts the next channel when it is done.
+The update is done after the last write of channel 7. The engine is written for up to three lanes, in
+which case lane l would take channels l, l + LANES and so on, and the write-backs of the lanes would
+take turns on the one port. Section Throughput gives the reason for one lane.
 
 
 Memories
@@ -425,17 +442,43 @@ reads, and the other one is the shadow bank. Each memory has one owner at a time
 the register windows, its unit, or MBIST. The access rules are in *PTX interface*, section Memory
 windows.
 
+The register file sends an allowed window access to its store as a one-cycle request and waits for the
+store's done strobe, which comes a fixed number of core cycles after the request. The envelope store
+first holds the request for one cycle, and longer if ``env_unit`` owns the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Write done
+     - Read data and done
+   * - ``env_store``
+     - 3 cycles
+     - 4 cycles
+   * - ``coef_store``
+     - 1 cycle
+     - 3 cycles
+   * - ``capture_store``
+     - (writes refused)
+     - 3 cycles
+
+These times are far inside the register file's store time-out (*PTX interface*, section Memory
+windows).
+
 The capture memories are written with the bit mask, the drive half and the feedback half from two
 mask nets per macro. A feedback write that meets a drive write to the same memory in the same cycle
 waits one cycle in a one-entry buffer. MEN and the BIST enables are forced low while scan_en is high,
 so shift never enables a macro.
 
 MBIST runs March C- on every memory: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
-up(r0). A pass tests the twelve 256x64 memories in parallel and then the two 64x64 memories. The first
-pass uses solid data and the second a checkerboard (each bit pair {d^1, d}). A failing compare sets that memory's
-bit in MBIST_RESULT (bits 0 to 3 envelope, 4 to 11 capture, 12 and 13 coefficient). The run takes about
-2 * (10 * 256 + 10 * 64) = 6,400 cycles plus pipeline gaps, and afterwards every memory holds the last
-pattern, so the host must load envelopes and coefficients again.
+up(r0). The twelve 256x64 memories are tested in parallel, first with solid data and then with a
+checkerboard (each bit pair {d^1, d}), and the two 64x64 memories follow in the same way. Each memory
+size therefore runs through both patterns before the next size starts. A failing compare sets that
+memory's bit in MBIST_RESULT (bits 0 to 3 envelope, 4 to 11 capture, 12 and 13 coefficient). The march
+issues one operation per cycle and goes straight from one element to the next, so the run takes
+2 * (10 * 256 + 10 * 64) = 6,400 cycles plus a few for the compare pipeline, about 48 us. Afterwards
+every memory holds the checkerboard background of its last pass, so the host must load envelopes and
+coefficients again.
 
 
 Clocks and modes
@@ -467,7 +510,7 @@ Clocks and modes
    * - ``spi_sclk``
      - pad spi_sclk
      - 100 ns (10 MHz) or slower
-     - not used, the SPI root takes group 3
+     - not used, the SPI root takes group 2
      - as shift
 
 The modes are set by test_mode and scan_en: func (test_mode = 0), shift (test_mode = 1, scan_en = 1)
@@ -480,15 +523,16 @@ is enabled by::
 The phase counter is two bits on ``clk_core_root``. It is cleared while scan_en is low and counts up by
 one at each pad edge while scan_en is high. The gate's latch samples its enable while the clock is low,
 so the edge at which the phase equals k passes gate k. In shift, group k therefore gets pad edges 4m + k
-at 25 MHz, each group 10 ns after the previous one, and every shift starts with group 0. In capture the
-second term enables all four gates, so every group receives the capture pulse. In func all four run at
-clk_core. The tester changes test_mode and scan_en only while clk_core is stopped low, at least one shift
-period (40 ns) before the next pad edge.
+at 25 MHz, each group 10 ns after the previous one, and every shift starts with group 0. In capture
+(test_mode = 1, scan_en = 0) the term !scan_en holds all four gates open whatever the phase, so every
+group receives each capture pulse while the phase counter stays at 0 for the next shift. In func the
+term !test_mode holds them open and all four run at clk_core. The tester changes test_mode and scan_en
+only while clk_core is stopped low, at least one shift period (40 ns) before the next pad edge.
 
 The converter clock roots are two clock muxes, ``clk_cnv_adc = test_mode ? clk_group0 : clk_cnv`` and
 ``clk_cnv_dac = test_mode ? clk_group2 : clk_cnv``, and the SPI root is
-``clk_spi = test_mode ? clk_group3 : spi_sclk``. In func both converter roots are clk_cnv, so the DAC
-side's started flag and the fault register reach the other side flop to flop. Units that idle between
+``clk_spi = test_mode ? clk_group2 : spi_sclk``. In func both converter roots are clk_cnv, so the DAC
+side's running flag and the fault register reach the other side flop to flop. Units that idle between
 pulses have their own clock gate with the test enable on scan_en.
 
 
@@ -526,7 +570,8 @@ directly.
      - clk_core_root
      - rst_n or the converter reset request
      - two clk_core edges after both are clear
-     - core side of both FIFOs, raises STATUS.cnv_in_reset
+     - core side of both FIFOs. STATUS.cnv_in_reset is high from the assertion until 16 clk_core
+       cycles after the release, so the other converter resets and the fault synchronizer have settled.
    * - ``rst_spi_n``
      - spi_sclk
      - rst_n low or spi_cs_n high
@@ -559,26 +604,35 @@ a group clock to the converter or SPI root muxed onto it.
    * - Group
      - Chains
      - Contents
+     - Share of scan flops (placed)
    * - 0
      - 0 to 3
-     - corr_engine lane 0 and engine control, feedback, capture_store, ADC side of cnv_if
+     - feedback, capture_store, ADC side of cnv_if
+     - 24.8%
    * - 1
      - 4 to 7
-     - corr_engine lane 1 (and lane 2 when LANES = 3)
+     - corr_engine (engine control and its lane), regs, sequencer
+     - 25.2%
    * - 2
      - 8 to 11
-     - env_unit, env_store, rotator, dpd, coef_store, DAC side of cnv_if
+     - env_unit, dpd, DAC side of cnv_if, spi_slave
+     - 24.9%
    * - 3
      - 12 to 15
-     - spi_slave, regs, sequencer, core side of cnv_if, mbist
+     - rotator, env_store, coef_store, core side of cnv_if, mbist
+     - 25.2%
 
 The four chains of a group must be within 5% of each other and of the other groups' chains. If one
 group's chains are all 5% longer than the rest, it holds 4.2 / (4.2 + 12) = 25.9% of the flops, and
 if they are all 5% shorter it holds 4 / (4 + 12.6) = 24.1%. Each group must therefore hold 24.1 to 25.9%
-of the scan flops, and the assignment above is rebalanced by region after synthesis to meet that. The
-flop table per group is published with the first synthesis run. The phase counter and the reset
-synchronizers are the only flops outside the chains. With about 8,000 flops a chain holds about 500,
-so one load takes about 20 us at 25 MHz.
+of the scan flops. The group of each unit is a constant in ``ptx_core``, and the groups are balanced by
+flop count rather than by floorplan region, so some units sit in a group that is not their region. The
+sequencer and regs, placed north of centre, share group 1 with the engine, spi_slave joins the drive
+path in group 2, and the rotator and the envelope and coefficient stores in the east column are in
+group 3. A second lane, if LANES is ever raised, would run in group 0. The shares in the table are from
+the placed design with 9,415 scan flops, whose chains hold 583 to 592 flops, 1.5% apart. The phase
+counter and the reset synchronizers are the only flops outside the chains. One load is 592 shifts at
+25 MHz, about 24 us.
 
 
 Pins and pads
@@ -680,9 +734,12 @@ The update must finish within the 150 us minimum gap between pulses, which is 20
 figure is counted from the rising edge of dac_frame of the last pulse frame to the rising edge of irq for
 EVENTS.update_done, so it includes the feedback drain.
 
-A lane spends per channel 7 cycles on the active reads, 7 * C cycles on the products, about 10 cycles
-of pipeline (capture read, basis pipeline, product and accumulator registers) and 7 cycles on the shadow
-writes. For C = 256 that is about 1,816 cycles. Each lane handles ceil(8 / LANES) channels in turn.
+The engine has one lane (LANES = 1), which takes the eight channels in turn. Per channel it spends
+7 * C cycles on the products and about 20 more on its pipeline, two sample periods to fill (capture read
+and basis values) and the last accumulator writes. The write-back then takes 17 cycles for the seven
+active reads interleaved with the seven shadow writes, and about 3 more pass in the hand-over between
+lane and write-back. For C = 256 a channel takes 7 * 256 + 40 = 1,832 cycles, and the eight channels
+take 8 * 1,832 = 14,656, about 14,700 cycles from the engine start.
 
 The drain from the last pulse frame to the end of the feedback window is D + 1 frames of 66.7 cycles for
 the loop delay and the end of the last ADC frame, plus the FIFO crossing, the filter and the capture
@@ -695,23 +752,28 @@ write, about 60 cycles. At D = 31 that is about 2,200 cycles.
      - Channels per lane
      - Update cycles (C = 256)
      - Figure at D = 31 (estimate)
-   * - 1
+     - Cells
+   * - 1 (chosen)
      - 8
-     - 14,528
-     - about 16,700
+     - about 14,700
+     - about 16,900
+     - about 58,000
    * - 2
      - 4
-     - 7,264
+     - about 7,300
      - about 9,500
+     - 73,147
    * - 3
      - 3
-     - 5,448
+     - about 5,500
      - about 7,700
+     - not synthesized
 
-Every choice fits the 20,000-cycle limit. LANES is set after the first synthesis to come nearest the
-planned cell count, and the measured figure of the workload run is recorded in the README. UPDATE_CYCLES
-counts from the DAC side's end-of-pulse report to the last shadow write, so it reads about one frame and
-the synchronizer delay less than the figure.
+Every choice fits the 20,000-cycle limit, so LANES was set after the first full synthesis to come
+nearest the planned cell count. Two lanes gave 73,147 cells and one lane gives about 58,000, and with one
+lane the figure still leaves about 3,000 cycles of margin. The measured figure of the workload run is
+recorded in the README. UPDATE_CYCLES counts from the DAC side's end-of-pulse report to the last shadow
+write, so it reads about one frame and the synchronizer delay less than the figure.
 
 
 Verification
