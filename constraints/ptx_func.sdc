@@ -64,5 +64,6 @@ set_false_path -hold -from [get_clocks {clk_cnv spi_sclk}] -to $core_clocks
 
 # Scan-in paths
 # The chains' scan inputs share the ADC bus pins, and case analysis holds scan_en low in this mode, so
-# the first flop of a chain never captures ADC data through its scan data pin.
-set_false_path -from [get_ports {adc_data[*]}] -to [get_pins -hierarchical */SCD]
+# the first flop of a chain never captures ADC data through its scan data pin. The path is still a
+# crossing from clk_cnv, so it keeps a bound of one converter period rather than a false path.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {adc_data[*]}] -to [get_pins -hierarchical */SCD]
