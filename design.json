@@ -87,7 +87,9 @@
       "+test=long_gap",
       "+test=interp",
       "+test=spi_first",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=adc_phases",
+      "+test=odd_gap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,21 +28,21 @@ module ptx_core #(
     wire [3:0] clk_group;
 
     // scan group of each unit, chosen to balance the flops of the four groups
-    localparam GROUP_FEEDBACK = 0;
-    localparam GROUP_CAPTURE = 0;
-    localparam GROUP_ADC = 0;
-    localparam GROUP_ENGINE = 1;
-    localparam GROUP_REGS = 1;
-    localparam GROUP_SEQUENCER = 1;
-    localparam GROUP_DPD = 2;
-    localparam GROUP_ENV_UNIT = 2;
-    localparam GROUP_DAC = 2;
-    localparam GROUP_SPI = 2;
-    localparam GROUP_CNV_CORE = 3;
-    localparam GROUP_COEF = 3;
-    localparam GROUP_ENV_STORE = 3;
+    localparam GROUP_ENGINE = 0;
+    localparam GROUP_REGS = 0;
+    localparam GROUP_SEQUENCER = 0;
+    localparam GROUP_MBIST = 0;
+    localparam GROUP_DPD = 1;
+    localparam GROUP_ENV_UNIT = 1;
+    localparam GROUP_COEF = 1;
+    localparam GROUP_DAC = 1;
+    localparam GROUP_FEEDBACK = 2;
+    localparam GROUP_CNV_CORE = 2;
+    localparam GROUP_CAPTURE = 3;
+    localparam GROUP_ADC = 3;
     localparam GROUP_ROTATOR = 3;
-    localparam GROUP_MBIST = 3;
+    localparam GROUP_ENV_STORE = 3;
+    localparam GROUP_SPI = 3;
 
     wire       clk_cnv_adc;
     wire       clk_cnv_dac;
@@ -606,7 +606,7 @@ module ptx_core #(
         .bist_fail          (bist_fail[11:4])
     );
 
-    // correlation engine, lane 0 in the engine's group and every further lane in group 0
+    // correlation engine, lane 0 in the engine's group and every further lane in group 2
     wire [LANES-1:0] clk_lane;
 
     genvar lane;
@@ -615,7 +615,7 @@ module ptx_core #(
             if (lane == 0) begin : g_first
                 assign clk_lane[lane] = clk_group[GROUP_ENGINE];
             end else begin : g_other
-                assign clk_lane[lane] = clk_group[0];
+                assign clk_lane[lane] = clk_group[2];
             end
         end
     endgenerate

@@ -424,6 +424,8 @@ package ptx_bench_pkg;
         bit          resp_valid[64];
         int          adc_countdown = 0;
         int          adc_sched_frame = 0;
+        int          adc_phase = ADC_PHASE;
+        int          adc_phase_next = ADC_PHASE;
         int          adc_slot = -1;
         int          adc_k = 0;
         bit          par_first = 1'b0;
@@ -432,6 +434,7 @@ package ptx_bench_pkg;
         logic [15:0] adc_log_words[LOG_FRAMES][16];
         int          adc_log_frame[LOG_FRAMES];
         int          adc_log_k[LOG_FRAMES];
+        int          adc_log_phase[LOG_FRAMES];
         logic [31:0] noise_state = 32'h1234_5678;
 
         function logic [31:0] next_noise();
@@ -495,11 +498,18 @@ package ptx_bench_pkg;
             for (int w = 0; w < 16; w++) adc_log_words[adc_sched_frame % LOG_FRAMES][w] = adc_words_now[w];
             adc_log_frame[adc_sched_frame % LOG_FRAMES] = adc_sched_frame;
             adc_log_k[adc_sched_frame % LOG_FRAMES] = adc_k;
+            adc_log_phase[adc_sched_frame % LOG_FRAMES] = int'((cnv_samples - df_last + 1) % 25);
             adc_slot = 0;
         endfunction
 
+        // At phase 0 the ADC frame starts in the cycle that dac_frame is high, before the monitor has counted that
+        // frame, so it takes the index the monitor will give it.
         function void adc_step();
             logic [31:0] junk;
+            if (adc_phase == 0 && mon_on && df_seen && pins.dac_frame === 1'b1) begin
+                adc_sched_frame = total_frames;
+                adc_frame_start();
+            end
             if (adc_countdown > 0) begin
                 adc_countdown--;
                 if (adc_countdown == 0) adc_frame_start();
@@ -586,8 +596,14 @@ package ptx_bench_pkg;
                 total_frames++;
                 resp_valid[dac_frame_index % 64] = 1'b0;
                 slot = 0;
-                adc_countdown = ADC_PHASE;
+                // a new ADC phase starts one frame later, so the ADC frames never overlap
                 adc_sched_frame = dac_frame_index;
+                if (adc_phase_next != adc_phase) begin
+                    adc_phase = adc_phase_next;
+                    adc_countdown = 0;
+                end else begin
+                    adc_countdown = adc_phase;
+                end
             end else begin
                 if (pins.dac_frame !== 1'b0) fail("dac_frame unknown");
                 if (slot >= 0) begin
@@ -1320,6 +1336,130 @@ package ptx_bench_pkg;
             end
         endtask
 
+        // parity of the ADC frame that carried feedback frame 0 of the last pulse
+        function bit first_feedback_parity();
+            return par_first ^ 1'((adc_log_k[pulse_first_index % LOG_FRAMES] - 1) & 1);
+        endfunction
+
+        // one short pulse per phase of adc_frame against dac_frame, every phase from 0 to 24
+        task test_adc_phases();
+            int shapes[4][2] = '{'{2, 2}, '{3, 1}, '{1, 2}, '{4, 1}};
+            int phase;
+            int sent_phase;
+            int frames;
+            int covered;
+            int parities[2];
+
+            bring_up();
+            short_setup(4, 1, 3, 1);
+            reg_write(ADDR_CTRL, CTRL_PULSE_EN);
+
+            // The parity is held to the rule for the first frame after the converter reset instead of being learned
+            // from a capture, so a feedback frame 0 taken one frame off also shows as a sign error.
+            par_first = 1'b0;
+            parity_learned = 1'b1;
+
+            covered = 0;
+            parities = '{0, 0};
+            for (int i = 0; i < 25; i++) begin
+                phase = (7 * i) % 25;
+                write_pulse_cfg(shapes[i % 4][0], shapes[i % 4][1], 3, 5);
+                adc_phase_next = phase;
+                while (adc_phase != phase) @(negedge pins.clk_cnv);
+                start_pulse($sformatf("ADC phase %0d", phase));
+                wait_pulse_end(20.0);
+                wait_idle(20.0, pulse_label);
+                expect_events(E_PULSE_DONE, pulse_label);
+                capture_model();
+                frames = cfg_n * cfg_l;
+                check_capture_feedback(i % 8, 0, frames - 1);
+                check_capture_feedback((i + 5) % 8, 0, frames - 1);
+                sent_phase = adc_log_phase[pulse_first_index % LOG_FRAMES];
+                if (sent_phase != phase) fail($sformatf("bench: feedback frame 0 sent at phase %0d", sent_phase));
+                parities[first_feedback_parity()]++;
+                covered++;
+            end
+            note($sformatf("%0d of 25 ADC phases covered, feedback frame 0 with parity 0 in %0d pulses and 1 in %0d",
+                           covered, parities[0], parities[1]));
+            if (parities[0] == 0 || parities[1] == 0) fail("bench: feedback frame 0 never changed its parity");
+        endtask
+
+        // pulses an odd number of frames apart with the IF running on from the converter reset, and updates that
+        // must lower the error energy from pulse to pulse
+        task test_odd_gap();
+            logic [31:0] err_last[8];
+            int words[$];
+            int trigger_frame;
+            int latency;
+            int previous_first;
+            int gap;
+            bit previous_parity;
+            bit parity;
+            bit previous_odd;
+            bit done;
+
+            for (int c = 0; c < 8; c++) words.push_back(8 + 6 * c);
+            words.push_back(3);
+            words.push_back(17);
+            words.push_back(55);
+
+            bring_up();
+            short_setup(4, 2, 3, 1);
+            write_pulse_cfg(4, 2, 3, 1);
+            set_irq_mask(E_UPDATE_DONE);
+            reg_write(ADDR_CTRL, CTRL_PULSE_EN | CTRL_UPDATE_EN);
+            par_first = 1'b0;
+            parity_learned = 1'b1;
+
+            // The trigger goes in a chosen DAC frame, and the latency of the last pulse picks the frame that puts
+            // the next pulse an odd number of frames after it. A pulse that lands one frame off is repeated.
+            trigger_frame = dac_frame_index + 2;
+            latency = 0;
+            previous_first = 0;
+            previous_parity = 1'b0;
+            previous_odd = 1'b0;
+            done = 1'b0;
+            for (int p = 0; p < 5 && !done; p++) begin
+                if (p > 0) begin
+                    trigger_frame = dac_frame_index + 2;
+                    if ((trigger_frame + latency - previous_first) % 2 == 0) trigger_frame++;
+                end
+                do @(posedge pins.dac_frame); while (total_frames < trigger_frame);
+                #100.0;
+                start_pulse($sformatf("odd gap pulse %0d", p));
+                wait_pulse_end(30.0);
+                wait_irq(60.0, pulse_label);
+                expect_events(E_PULSE_DONE | E_UPDATE_DONE, pulse_label);
+                capture_model();
+                for (int c = 0; c < 8; c++) check_capture_feedback(c, 0, 7);
+                check_capture_words('{0, 5});
+                check_update(words);
+
+                latency = pulse_first_index - trigger_frame;
+                parity = first_feedback_parity();
+                note($sformatf("%s: ERR_ENERGY %0d %0d %0d %0d %0d %0d %0d %0d", pulse_label, err_read[0], err_read[1],
+                               err_read[2], err_read[3], err_read[4], err_read[5], err_read[6], err_read[7]));
+                if (p > 0) begin
+                    gap = pulse_first_index - previous_first;
+                    note($sformatf("%s: %0d frames after the last pulse, feedback frame 0 parity %0d", pulse_label, gap,
+                                   parity));
+                    for (int c = 0; c < 8; c++) begin
+                        if (err_read[c] >= err_last[c])
+                            fail($sformatf("%s: ERR_ENERGY[%0d] did not fall, %0d then %0d", pulse_label, c,
+                                           err_last[c], err_read[c]));
+                    end
+                    done = previous_odd;
+                    previous_odd = (gap % 2 == 1);
+                    if (previous_odd && parity == previous_parity)
+                        fail("bench: feedback frame 0 kept its parity across an odd gap");
+                end
+                previous_first = pulse_first_index;
+                previous_parity = parity;
+                err_last = err_read;
+            end
+            if (!done) fail("bench: no update after a pulse an odd number of frames from the previous one");
+        endtask
+
         // interpolation by 1, 64 and an odd factor
         task test_interp();
             bring_up();
@@ -1527,6 +1667,8 @@ package ptx_bench_pkg;
                 "interp":       test_interp();
                 "spi_first":    test_spi_first();
                 "mbist":        test_mbist();
+                "adc_phases":   test_adc_phases();
+                "odd_gap":      test_odd_gap();
                 default:        fail($sformatf("unknown test %s", test_name));
             endcase
             #1000.0;
