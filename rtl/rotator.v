@@ -25,6 +25,7 @@ module rotator (
     wire         gate_en;
 
     reg  [255:0] gain_bank;
+    integer      channel;
     reg  [15:0]  gain_re;
     reg  [15:0]  gain_im;
     reg  [15:0]  sample_i;
@@ -68,11 +69,17 @@ module rotator (
     );
 
     // gain registers
+    // Each channel's slice is written under its own compare, because a variable part-select on the
+    // left of this reset block was read by synthesis as a write to channel 0 only.
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             gain_bank <= 256'd0;
         end else if (gain_load_en) begin
-            gain_bank[gain_load_ch*32 +: 32] <= {gain_load_data[63:48], gain_load_data[31:16]};
+            for (channel = 0; channel < 8; channel = channel + 1) begin
+                if (gain_load_ch == channel[2:0]) begin
+                    gain_bank[channel*32 +: 32] <= {gain_load_data[63:48], gain_load_data[31:16]};
+                end
+            end
         end
     end
 
