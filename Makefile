@@ -12,6 +12,7 @@ SDC ?= constraints/ptx_func.sdc
 
 include tools/tools.mk
 include checks/checks.mk
+include tools/equiv.mk
 
 export PDK_ROOT THREADS LANES TOP PLACE_TIMING_DRIVEN
 export BUILD_DIR := $(abspath $(BUILD))
@@ -122,7 +123,7 @@ signoff-early: $(call stage_db,place)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN)_place.def --out $(BUILD)/signoff_early
 
 # Continuous integration: every step runs, then a summary
-CI_STEPS := signoff-function place place-checks place-checks-selftest equiv signoff-early \
+CI_STEPS := signoff-function place place-checks place-checks-selftest equiv equiv-selftest signoff-early \
     check-floorplan check-scan check-selftest reset-x
 
 .PHONY: ci
