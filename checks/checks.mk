@@ -30,3 +30,59 @@ check-hold:
 
 check-selftest:
 	bash checks/selftest.sh
+
+# Scan simulation of the stitched netlist of CHECK_DEF
+#
+# The simulator compiles without C++ optimisation: that halves the build, and the run itself
+# takes seconds either way.
+
+SCAN_SIM_DIR ?= $(BUILD)/scan_sim
+SCAN_SIM_SEED ?= 1
+SCAN_SIM_BUILD = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --timescale 1ns/1ps --x-assign unique --x-initial unique --top-module ptx_scan_tb -o ptx_scan_sim \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" +incdir+$(SCAN_SIM_DIR)
+SCAN_SIM_RUN = +seed=$(SCAN_SIM_SEED) +verilator+rand+reset+2 +verilator+seed+$(SCAN_SIM_SEED)
+
+.PHONY: scan-netlist scan-sim scan-sim-selftest
+
+scan-netlist: $(SCAN_SIM_DIR)/ptx_scan.v
+
+$(SCAN_SIM_DIR)/ptx_scan.v: $(CHECK_DEF) checks/scan_netlist.tcl checks/common.tcl
+	SCAN_SIM_DIR=$(SCAN_SIM_DIR) CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) checks/scan_netlist.tcl
+
+# Kit models in a list of our own, so that the RTL simulations' list is left alone
+$(SCAN_SIM_DIR)/kit/kit_models.f: tb/kit_models.sh tb/models/sg13g2_slgcp_1.v
+	sh tb/kit_models.sh $(abspath $(SCAN_SIM_DIR))/kit
+
+# Build and run against a netlist: $(1) netlist, $(2) work folder
+define scan_sim_build
+	mkdir -p $(2)
+	$(TIME) $(2)/build_time.txt $(SCAN_SIM_BUILD) -Mdir $(2)/obj -f $(SCAN_SIM_DIR)/kit/kit_models.f \
+	    $(1) tb/ptx_scan_tb.sv > $(2)/build.log 2>&1 || (tail -20 $(2)/build.log; exit 1)
+	$(TIME) $(2)/run_time.txt $(2)/obj/ptx_scan_sim $(SCAN_SIM_RUN) > $(2)/run.log 2>&1; \
+	    echo $$? > $(2)/run_status.txt
+endef
+
+scan-sim: $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/kit/kit_models.f tb/ptx_scan_tb.sv
+	$(call scan_sim_build,$(SCAN_SIM_DIR)/ptx_scan.v,$(SCAN_SIM_DIR)/sim)
+	grep -E '^(FAIL|NOTE)|passed, .* failed' $(SCAN_SIM_DIR)/sim/run.log
+	@echo "scan-sim: build $$(tail -1 $(SCAN_SIM_DIR)/sim/build_time.txt), run $$(tail -1 $(SCAN_SIM_DIR)/sim/run_time.txt)"
+	test "$$(cat $(SCAN_SIM_DIR)/sim/run_status.txt)" = 0
+	grep -qE '^[0-9]+ passed, 0 failed$$' $(SCAN_SIM_DIR)/sim/run.log
+
+# A netlist with two chain flops swapped, one SCD pin tied low and one SRAM enabled in shift
+# must fail the simulation on all three.
+SCAN_SELFTEST_DIR = $(SCAN_SIM_DIR)/selftest
+
+scan-sim-selftest: $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/kit/kit_models.f tb/ptx_scan_tb.sv \
+    tests/cases/scan_sim_break.py
+	mkdir -p $(SCAN_SELFTEST_DIR)
+	python3 tests/cases/scan_sim_break.py $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/chain_map.txt \
+	    $(SCAN_SELFTEST_DIR)/ptx_scan_bad.v --swap-chain 0 --tie-chain 9 --tie-position 300
+	$(call scan_sim_build,$(SCAN_SELFTEST_DIR)/ptx_scan_bad.v,$(SCAN_SELFTEST_DIR))
+	grep -E '^FAIL|passed, .* failed' $(SCAN_SELFTEST_DIR)/run.log
+	test "$$(cat $(SCAN_SELFTEST_DIR)/run_status.txt)" != 0
+	grep -q '^FAIL chain 0 order' $(SCAN_SELFTEST_DIR)/run.log
+	grep -q '^FAIL chain 9 flush' $(SCAN_SELFTEST_DIR)/run.log
+	grep -q '^FAIL SRAM A_MEN' $(SCAN_SELFTEST_DIR)/run.log
+	@echo "scan-sim-selftest: the bad netlist failed as expected (log $(SCAN_SELFTEST_DIR)/run.log)"
