@@ -88,7 +88,7 @@ or the flow.
      - medium
      - MEN and the BIST enables are forced low while scan_en is high. One test_mode mux may stand before
        each read register, timed at the slow corner.
-     - SRAM enable check in the shift simulation, ``make scan-sim`` (planned)
+     - SRAM enable check in the shift simulation, ``make scan-sim``
    * - R11
      - With scan_en as the test enable of the group gates every group gets the 100 MHz pad clock in
        shift, and the phase counter drifts by one after each capture pulse.
@@ -96,7 +96,7 @@ or the flow.
      - The group gates have their test enable tied low and take the enable given in *PTX specification*,
        section Clocks and modes. The counter is cleared while scan_en is low.
      - ``make check-scan`` (every chain flop on its own group's clock), group clock order and spacing
-       in the shift simulation, ``make scan-sim`` (planned)
+       in the shift simulation, ``make scan-sim``
    * - R12
      - The east edge needs 2,720 um for its 26 pads, corners and edge spacing, so a 2.5 mm die holds
        neither the pad row nor the core.
@@ -140,14 +140,14 @@ or the flow.
      - high
      - A parity bit toggles at every adc_frame from converter reset on, travels with each ADC frame and
        selects the mixer sign. NORM is calibrated again after every converter reset.
-     - ``+test=long_gap``, a gap with an odd number of frames (planned)
+     - ``+test=odd_gap``
    * - R18
      - The group gate enables came from the phase counter and test_mode only. In capture the counter is
        cleared, which looks like the first shift phase, so only group 0 receives the capture pulse.
      - high
      - The enable term !scan_en opens all four gates in capture.
      - shift simulation with one load, capture and unload through flops of every group,
-       ``make scan-sim`` (planned)
+       ``make scan-sim``
    * - R19
      - An update overwrites a host set that waits for its swap. An update aborted after two channels
        leaves the host's mark set, and the swap brings in a mix of two sets.
@@ -169,4 +169,4 @@ or the flow.
      - Feedback frame 0 is chosen in the converter domain from the rising edge of the DAC side's running
        flag, as the first ADC frame whose adc_frame comes in the same cycle as dac_frame of pulse frame
        0 or later, and capture is armed well before the first DAC frame.
-     - ``+test=loop_delay`` at one adc_frame phase, all 25 phases (planned)
+     - ``+test=adc_phases`` (all 25 phases)

@@ -807,12 +807,17 @@ registers against the model.
      - SPI and memory accesses against a pulse and an update, shadow writes while busy, set-valid while
        busy, trigger during an update, pulse and drain, EVENTS clear against set
    * - ``+test=loop_delay``
-     - D = 0 and D = 31 against the model, all 25 phases of adc_frame against dac_frame
+     - D = 0 and D = 31 against the model, at one adc_frame phase
    * - ``+test=long_gap``
-     - a long gap with an odd number of frames before a pulse, ADC words carrying their channel
+     - a 300 us gap before a pulse with the ADC streaming, ADC words carrying their channel
    * - ``+test=interp``
      - L = 1 and L = 64
    * - ``+test=spi_first``
      - the first SPI frame after rst_n, rst_n asserted in mid-frame
    * - ``+test=mbist``
      - the March test through the registers, results and events
+   * - ``+test=adc_phases``
+     - 25 short pulses, one at each phase of adc_frame against dac_frame, feedback frame 0 and parity
+       held to this specification
+   * - ``+test=odd_gap``
+     - pulses an odd number of frames apart with the IF running on, capture and update direction
