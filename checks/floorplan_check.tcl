@@ -536,27 +536,41 @@ if {[llength $column] > 0} {
 # Envelope and coefficient column on the east edge
 set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 set centre_y [expr {($core_y0 + $core_y1) / 2.0}]
-set distance {}
+# The plan asks for the coefficient pair, as a pair, to lie nearest the core centre, so each
+# back-to-back pair is judged by the centre of its two SRAMs.
+set pair_boxes {}
 dict for {key inst} $east {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     if {$core_x1 - $x1 > $edge_tolerance} {
         violation [format "SRAM %s is %.2f um from the east core edge" [plain [$inst getName]] [expr {$core_x1 - $x1}]]
     }
-    dict set distance $key [expr {hypot(($x0 + $x1) / 2.0 - $centre_x, ($y0 + $y1) / 2.0 - $centre_y)}]
+    regexp {^(coef|env)(\d+)$} $key -> kind index
+    set pair "$kind[expr {$index / 2}]"
+    dict lappend pair_boxes $pair [list $x0 $y0 $x1 $y1]
 }
-set farthest_coef 0.0
+set coef_distance {}
 set nearest_env 1e9
-dict for {key value} $distance {
-    if {[string match coef* $key]} {
-        set farthest_coef [expr {max($farthest_coef, $value)}]
+dict for {pair boxes} $pair_boxes {
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set value [expr {hypot($x - $centre_x, $y - $centre_y)}]
+    if {[string match coef* $pair]} {
+        set coef_distance $value
     } else {
         set nearest_env [expr {min($nearest_env, $value)}]
     }
 }
-if {[dict size $distance] > 0} {
-    say [format "east column: coefficient SRAMs at most %.1f um from the core centre, envelope SRAMs at least %.1f um" \
-        $farthest_coef $nearest_env]
-    if {$farthest_coef >= $nearest_env} {
+if {$coef_distance ne ""} {
+    say [format "east column: coefficient pair %.1f um from the core centre, nearest envelope pair %.1f um" \
+        $coef_distance $nearest_env]
+    if {$coef_distance >= $nearest_env} {
         violation "the coefficient pair is not the nearest to the core centre in the east column"
     }
 }

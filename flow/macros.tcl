@@ -32,8 +32,17 @@ set core [$block getCoreArea]
 set keepout [keepout_box]
 set row_height 3.78
 set site_width 0.48
-set channel 40.0
 set west_strip 60.0
+
+# Channels
+# Each channel between two pairs carries the pins of two SRAMs. At 40 um global routing found 272
+# tracks for 606 nets at a capture channel's east mouth, so the capture channels are 170 um and
+# the east ones 150 um. The east column sits 250 um below the core's centre line, so that its
+# channels fall beside capture SRAMs rather than beside capture channels: where the two lined up,
+# their wires met in one horizontal band across the core and global routing overflowed there.
+set capture_channel [expr {[info exists ::env(CAPTURE_CHANNEL)] ? $::env(CAPTURE_CHANNEL) : 170.0}]
+set east_channel [expr {[info exists ::env(EAST_CHANNEL)] ? $::env(EAST_CHANNEL) : 150.0}]
+set east_offset [expr {[info exists ::env(EAST_OFFSET)] ? $::env(EAST_OFFSET) : -250.0}]
 
 # Place a back-to-back pair, pins facing the channels below and above it
 # The lower SRAM keeps its pins on its south edge, the upper one is mirrored so that its pins
@@ -55,26 +64,26 @@ proc snap {value step origin} {
 set core_x [um [$core xMin]]
 set core_y [um [$core yMin]]
 set x [snap [expr {$core_x + $west_strip}] $site_width $core_x]
-set y [snap [expr {[um [$keepout yMax]] + $channel}] $row_height $core_y]
+set y [snap [expr {[um [$keepout yMax]] + $capture_channel}] $row_height $core_y]
 foreach pair {{0 1} {2 3} {4 5} {6 7}} {
     lassign $pair lower upper
     set height [place_pair [ram u_cap_ram$lower] [ram u_cap_ram$upper] $x $y]
-    set y [snap [expr {$y + $height + $channel}] $row_height $core_y]
+    set y [snap [expr {$y + $height + $capture_channel}] $row_height $core_y]
 }
 
 # Envelope and coefficient column
-# Flush with the east core edge and centred on the core, with the coefficient pair in the middle
-# so that it lies nearest the rotator and predistorter.
+# Flush with the east core edge, with the coefficient pair on top, which puts it nearest the core's
+# centre and so nearest the rotator, the predistorter and the engine.
 set env_height [um [[[ram u_env_ram0] getMaster] getHeight]]
 set coef_height [um [[[ram u_coef_ram0] getMaster] getHeight]]
-set column_height [expr {4 * $env_height + 2 * $coef_height + 2 * $channel}]
+set column_height [expr {4 * $env_height + 2 * $coef_height + 2 * $east_channel}]
 set width [um [[[ram u_env_ram0] getMaster] getWidth]]
 set x [expr {floor(([um [$core xMax]] - $width - $core_x) / $site_width) * $site_width + $core_x}]
-set y [snap [expr {([um [$core yMin]] + [um [$core yMax]] - $column_height) / 2.0}] $row_height $core_y]
-foreach pair {{u_env_ram2 u_env_ram3} {u_coef_ram0 u_coef_ram1} {u_env_ram0 u_env_ram1}} {
+set y [snap [expr {([um [$core yMin]] + [um [$core yMax]] - $column_height) / 2.0 + $east_offset}] $row_height $core_y]
+foreach pair {{u_env_ram2 u_env_ram3} {u_env_ram0 u_env_ram1} {u_coef_ram0 u_coef_ram1}} {
     lassign $pair lower upper
     set height [place_pair [ram $lower] [ram $upper] $x $y]
-    set y [snap [expr {$y + $height + $channel}] $row_height $core_y]
+    set y [snap [expr {$y + $height + $east_channel}] $row_height $core_y]
 }
 
 # Halos and rows

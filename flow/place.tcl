@@ -21,12 +21,13 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 
 # Global placement
-# Cells fill about two fifths of the free core, so a density of 0.6 keeps each unit compact
-# around its SRAMs and pads while leaving room for the clock tree and repair.
+# Cells fill about two fifths of the free core. A target density of 0.5 spreads them enough to take
+# the peak off the SRAM channels' mouths, which at 0.6 still overflowed in global routing.
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.5}]
 if {$::env(PLACE_TIMING_DRIVEN)} {
-    global_placement -timing_driven -density 0.6
+    global_placement -timing_driven -density $density
 } else {
-    global_placement -density 0.6
+    global_placement -density $density
 }
 
 # Scan chains by the placed locations

@@ -53,3 +53,36 @@ without SRAMs and pads.
      - (no route)
      - 1.099
      - `r03_one_lane.rst`
+   * - r04 bench collisions
+     - bb3dd3a
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r04_bench_collisions.rst`
+   * - r05 mutants
+     - da5cfd7
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r05_mutant_reading.rst`
+   * - r06 channels
+     - (this run's commit)
+     - global route
+     - 60,547
+     - +0.724
+     - 0
+     - (no tree)
+     - 58 (adjust 0.15)
+     - (no route)
+     - 1.142
+     - `r06_channels.rst`
