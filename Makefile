@@ -76,6 +76,9 @@ $(call stage_db,macros): $(call stage_db,pads)
 $(call stage_db,pdn): $(call stage_db,macros)
 $(call stage_db,place): $(call stage_db,pdn)
 
+# Clock tree, routing, GDS, ECO and hand-off views
+include flow/backend.mk
+
 # Picture of the placed layout
 picture: $(BUILD)/place/$(DESIGN)_place.png
 
