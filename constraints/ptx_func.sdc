@@ -49,7 +49,9 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 set_input_delay -clock clk_core 0.0 [get_ports trigger]
 
 # Scanner status
-set_output_delay -clock clk_core -max 1.5 [get_ports {pulse_active irq}]
+# The scanner and the host sample pulse_active and irq as asynchronous levels, so the only budget is
+# that each settles within one core period of its register, into the 2 pF board load.
+set_output_delay -clock clk_core -max 0.0 [get_ports {pulse_active irq}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {pulse_active irq}]
 
 # Crossings

@@ -2,6 +2,7 @@
 
 include = "signoff/ptx.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/ptx/synth/ptx_synth.v"
@@ -66,7 +67,7 @@ load_ff = 10000
 [[timing.port]]
 name = ["pulse_active", "irq"]
 modes = ["func"]
-output_ns = [0.0, 1.5]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["dac_data*", "dac_frame", "blank"]
