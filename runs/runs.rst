@@ -86,3 +86,14 @@ without SRAMs and pads.
      - (no route)
      - 1.142
      - `r06_channels.rst`
+   * - r07 first route
+     - aa77d7f
+     - GDS
+     - 60,547
+     - -0.297
+     - -0.587
+     - +0.080
+     - 0 (after detailed route)
+     - 0 (router)
+     - 1.186
+     - `r07_first_route.rst`
