@@ -12,10 +12,61 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set final_dir [file dirname [stage_file $to_stage odb]]
 file mkdir $final_dir
 
+# Port wires
+# Each port's shape lies on its pad's bond pin, so the two are joined by overlap. The router still
+# leaves a stub wire on these nets that ends inside the pad's pin, and parasitic extraction stops
+# on it (ODB-0420), so the stubs are removed.
+foreach port [$block getBTerms] {
+    set wire [[$port getNet] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
 # Supply pins, fill cells included
 global_connect
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
+
+# Supply ports
+# Each supply net gets a port on the pads that feed it, drawn over the pad's own supply pin on
+# TopMetal1, so that sign-off feeds the grid at the supply pads, as the board does.
+set supply_pads {
+    VDD   {sg13g2_IOPadVdd vdd}
+    VSS   {sg13g2_IOPadVss vss}
+    IOVDD {sg13g2_IOPadIOVdd iovdd}
+    IOVSS {sg13g2_IOPadIOVss iovss}
+}
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
+dict for {net_name spec} $supply_pads {
+    lassign $spec master_name pin_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "finish: no supply net $net_name"
+    }
+    set port [$block findBTerm $net_name]
+    if {$port eq "NULL"} {
+        set port [odb::dbBTerm_create $net $net_name]
+    }
+    $port setSigType [$net getSigType]
+    set pads 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getName] eq "TopMetal1"} {
+                set pin [odb::dbBPin_create $port]
+                $pin setPlacementStatus FIRM
+                odb::dbBox_create $pin $top_layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+            }
+        }
+        incr pads
+    }
+    puts "finish: supply port $net_name on $pads pads"
+}
 
 # Placement, antennas and routing rules
 check_placement

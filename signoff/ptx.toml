@@ -99,6 +99,11 @@ reason = "the DAC connector's 10 pF board load lies beyond the pad's max_capacit
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from = ["adc_data"]
+reason = "the ADC bus is synchronous to clk_cnv and timed by its input delay; it counts as asynchronous only because the scan-in paths from these pins to the chains' first scan data pins carry a maximum delay in func mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["trigger"]
 reason = "scanner trigger pin, two flops in the sequencer"
@@ -172,3 +177,9 @@ reason = "scan flops and chains are added after the floorplan; chains enter at a
 [power]
 workload = "test=workload"
 mode = "func"
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "lockup latches where a scan chain changes clock within its group, at the converter and SPI roots that test mode muxes to the group clock"
