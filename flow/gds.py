@@ -113,18 +113,18 @@ def layer_obstacles(top, layers, blocks):
     return obstacles
 
 
-def grid_units(area_box, unit, step):
-    """Copies of the unit (a list of boxes) on a die-wide grid of the given step, within area_box."""
-    left = (area_box.left // step) * step
-    bottom = (area_box.bottom // step) * step
+def grid_units(area_box, unit, step_x, step_y):
+    """Copies of the unit (a list of boxes) on a die-wide grid of the given steps, within area_box."""
+    left = (area_box.left // step_x) * step_x
+    bottom = (area_box.bottom // step_y) * step_y
     units = []
     y = bottom
     while y < area_box.top:
         x = left
         while x < area_box.right:
             units.append([shape.moved(x, y) for shape in unit])
-            x += step
-        y += step
+            x += step_x
+        y += step_y
     return units
 
 
@@ -159,26 +159,27 @@ def fill(input_file, keepout_file, output):
         # ends 0.35 um beyond the square (GFil.j) and 0.9 um from the next bar (GFil.c).
         ("Activ and GatPoly", [ACTIV, GATPOLY],
          [pya.Box(um(0.8), um(0.8), um(4.2), um(4.2)), pya.Box(um(0.45), um(1.3), um(4.55), um(3.7))],
-         um(5.0), um(1.1), layer_obstacles(top, [(ACTIV, NOFILL), (GATPOLY, NOFILL)], outlines), um(2.0)),
+         (um(5.0), um(5.0)), um(1.1), layer_obstacles(top, [(ACTIV, NOFILL), (GATPOLY, NOFILL)], outlines), um(2.0)),
     ]
     # Metal squares of 3 um on a 4.2 um pitch, 0.6 um from wires, pins and each other (MFil.c asks
-    # 0.42 um). Metal2, whose vertical wires leave the narrowest gaps, gets squares of 1.6 um on a
-    # 2.3 um pitch in what the large ones leave.
+    # 0.42 um). Metal2 runs north to south and leaves gaps too narrow for the squares, so it gets
+    # bars of 1.6 by 5 um along its wires instead.
     for metal in METALS:
         obstacles = layer_obstacles(top, [(metal, 0), (metal, PIN), (metal, NOFILL)], blocks)
-        jobs.append((f"Metal {metal}", [metal], [pya.Box(0, 0, um(3.0), um(3.0))], um(4.2), um(0.6),
-                     obstacles, um(2.0)))
         if metal == 10:
-            jobs.append((f"Metal {metal} small", [metal], [pya.Box(0, 0, um(1.6), um(1.6))], um(2.3),
+            jobs.append((f"Metal {metal}", [metal], [pya.Box(0, 0, um(1.6), um(5.0))], (um(2.3), um(5.6)),
+                         um(0.6), obstacles, um(2.0)))
+        else:
+            jobs.append((f"Metal {metal}", [metal], [pya.Box(0, 0, um(3.0), um(3.0))], (um(4.2), um(4.2)),
                          um(0.6), obstacles, um(2.0)))
     # TopMetal squares of 5 um, 3.05 um from the ring, straps and pads (TM1Fil.b and c)
     for metal in TOP_METALS:
-        jobs.append((f"TopMetal {metal}", [metal], [pya.Box(0, 0, um(5.0), um(5.0))], um(8.05), um(3.05),
+        jobs.append((f"TopMetal {metal}", [metal], [pya.Box(0, 0, um(5.0), um(5.0))], (um(8.05), um(8.05)), um(3.05),
                      layer_obstacles(top, [(metal, 0), (metal, PIN), (metal, NOFILL)], pads), um(4.0)))
 
     for name, layers, unit, step, clearance, obstacles, seal_gap in jobs:
         area = inside.sized(-seal_gap)
-        units = grid_units(die, unit, step)
+        units = grid_units(die, unit, *step)
 
         # A unit stays where its outline, grown by the clearance, lies inside the area and touches
         # no obstacle. Units are then found again by their corner.
