@@ -1185,6 +1185,124 @@ package ptx_bench_pkg;
             #2000.0;
             expect_status(status_word(STATE_IDLE, 0, 0, 0, 0, 0, 0), 32'hff, "cnv_reset released");
             measured_pulse("pulse after cnv_reset", '{12});
+
+            // S = 272 frames, so the feedback window closes while the pulse still runs. The converter clock stops
+            // for 400 ns in every other frame, which fills the DAC FIFO but stays under the watchdog's two frames.
+            // NORM near magnitude 2 drives the feedback of channels 0 to 2 into saturation.
+            write_pulse_cfg(16, 17, 3, 5);
+            write_norm(0, 32'h7fff_8001);
+            write_norm(1, 32'h8001_8001);
+            write_norm(2, 32'h8001_8001);
+            start_pulse("pulse with converter clock pauses");
+            while (!pulse_on) @(negedge pins.clk_cnv);
+            for (int f = 2; f < 40 && pulse_on; f += 2) begin
+                while (pulse_on && !(pulse_frames == f && slot == (7 * f) % 25)) @(negedge pins.clk_cnv);
+                pins.cnv_run = 1'b0;
+                #400.0;
+                pins.cnv_run = 1'b1;
+            end
+            wait_pulse_end(200.0);
+            wait_idle(50.0, pulse_label);
+            expect_events(E_PULSE_DONE, pulse_label);
+            capture_model();
+            for (int half = 0; half < 2; half++) begin
+                cap_check(0, 255, half);
+                cap_check(7, 255, half);
+            end
+            check_saturated_feedback(0, 0, 16'h8000);
+            check_saturated_feedback(1, 0, 16'h7fff);
+            check_saturated_feedback(2, 1, 16'h7fff);
+
+            // capture mode, then back to functional mode without a reset
+            capture_visit();
+            write_pulse_cfg(4, 2, 3, 5);
+            reg_write(ADDR_CTRL, CTRL_PULSE_EN);
+            start_pulse("first pulse after capture mode");
+            wait_pulse_end(50.0);
+            wait_idle(20.0, pulse_label);
+            expect_events(E_PULSE_DONE, pulse_label);
+            capture_model();
+            check_capture_feedback(0, 0, 3);
+            check_capture_feedback(5, 0, 3);
+        endtask
+
+        // up to two feedback words of one channel whose z.i (part 0) or z.q (part 1) the model shows at a limit
+        task check_saturated_feedback(input int channel, input int part, input logic [15:0] limit);
+            int found;
+            found = 0;
+            for (int w = 0; w < int'(model.capture_count()) && found < 2; w++) begin
+                if (model.cap_ram[channel][w][32 + 16 * part +: 16] == limit) begin
+                    cap_check(channel, w, 1);
+                    found++;
+                end
+            end
+            if (found == 0)
+                fail($sformatf("bench: no feedback word of channel %0d with %s at 0x%04h", channel,
+                               part ? "z.q" : "z.i", limit));
+        endtask
+
+        // In capture mode every group gate is open, the converter roots take group clocks and rst_n drives every
+        // reset directly. We stop both clocks low, reset in capture, give 60 pad edges of 10 ns with adc_frame
+        // high at the first, and return to functional mode without a reset. The ADC side has then seen one frame,
+        // so the first ADC frame after the return has parity 1.
+        task capture_visit();
+            logic expected;
+            logic frame_high;
+            logic blank_high;
+
+            mon_on = 1'b0;
+            pins.cnv_run = 1'b0;
+            @(negedge pins.clk_core);
+            pins.core_run = 1'b0;
+            if (pins.clk_cnv) @(negedge pins.clk_cnv);
+            adc_countdown = 0;
+            adc_slot = -1;
+            pins.adc_frame = 1'b0;
+            #50.0;
+            pins.test_mode = 1'b1;
+            pins.scan_en = 1'b0;
+            #50.0;
+            pins.rst_n = 1'b0;
+            #200.0;
+            pins.rst_n = 1'b1;
+            #20.0;
+            pins.adc_frame = 1'b1;
+            #30.0;
+
+            // dac_frame in slot 0 from the first edge after the reset, changing only at rising pad edges
+            for (int e = 1; e <= 60; e++) begin
+                pins.clk_core = 1'b1;
+                #4.0;
+                pins.adc_frame = 1'b0;
+                frame_high = pins.dac_frame;
+                blank_high = pins.blank;
+                #1.0;
+                pins.clk_core = 1'b0;
+                #4.0;
+                expected = ((e - 1) % 25 == 0);
+                if (frame_high !== expected || pins.dac_frame !== expected)
+                    fail($sformatf("capture edge %0d: dac_frame %b, then %b before the next edge, expected %b", e,
+                                   frame_high, pins.dac_frame, expected));
+                if (blank_high !== 1'b1 || pins.blank !== 1'b1) fail($sformatf("capture edge %0d: blank low", e));
+                if (pins.pulse_active !== 1'b0 || pins.irq !== 1'b0)
+                    fail($sformatf("capture edge %0d: pulse_active or irq high", e));
+                #1.0;
+            end
+
+            #50.0;
+            pins.test_mode = 1'b0;
+            #50.0;
+            forget_registers();
+            par_first = 1'b1;
+            parity_learned = 1'b1;
+            restart_ok = 1'b1;
+            df_seen = 1'b0;
+            slot = -1;
+            pins.core_run = 1'b1;
+            pins.cnv_run = 1'b1;
+            #100.0;
+            mon_on = 1'b1;
+            #1000.0;
         endtask
 
         // host accesses that meet a pulse or an update
@@ -1637,9 +1755,15 @@ package ptx_bench_pkg;
             reg_write(env_address(2, 5, 0), 32'h89ab_cdef);
             expect_reg(env_address(2, 5, 1), 32'haaaa_aaaa, "ENV upper half after a lower-half write");
             expect_reg(env_address(2, 5, 0), 32'h89ab_cdef, "ENV lower half written");
+            for (int ram = 0; ram < 4; ram++) begin
+                if (ram != 2)
+                    expect_reg(env_address(ram, 5, 0), 32'haaaa_aaaa,
+                               $sformatf("ENV RAM %0d word 5 after a write to RAM 2", ram));
+            end
             reg_write(coef_address(1, 7, 1), 32'h0123_4567);
             expect_reg(coef_address(1, 7, 0), 32'haaaa_aaaa, "COEF lower half after an upper-half write");
             expect_reg(coef_address(1, 7, 1), 32'h0123_4567, "COEF upper half written");
+            expect_reg(coef_address(0, 7, 1), 32'haaaa_aaaa, "COEF bank 0 word 7 after a write to bank 1");
             reg_write(cap_address(4, 9, 1), 32'h1234_5678);
             expect_events(E_ACCESS_REFUSED, "CAP write in idle");
             expect_reg(cap_address(4, 9, 1), 32'haaaa_aaaa, "CAP word after a refused write");

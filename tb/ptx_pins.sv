@@ -22,5 +22,6 @@ interface ptx_pins;
     logic        pulse_active;
     logic        irq;
     bit          cnv_run = 1'b1;
+    bit          core_run = 1'b1;
 
 endinterface

@@ -108,8 +108,12 @@ module ptx_tb;
         void'($value$plusargs("period_ns=%f", core_period));
         bench = new(pins);
         bench.core_period = core_period;
+        // core clock, which a test may stop low and then drive itself
         fork
-            forever #(core_period / 2.0) pins.clk_core = ~pins.clk_core;
+            forever begin
+                #(core_period / 2.0);
+                if (pins.core_run) pins.clk_core = ~pins.clk_core;
+            end
         join_none
         bench.run();
     end
