@@ -37,19 +37,19 @@ in a column against the west core edge.
      - no
    * - ``spi_slave``
      - SPI mode 0 shift logic and the holding registers of one request
-     - 2
+     - 3
      - no
    * - ``regs``
      - register file, memory windows and their access rules, interrupt
-     - 1
+     - 0
      - no
    * - ``sequencer``
      - trigger synchronizer, pulse states, frame jobs, watchdog, aborts, update control, bank swap
-     - 1
+     - 0
      - no
    * - ``env_unit``
      - reads the envelope memories and interpolates by 1 to 64
-     - 2
+     - 1
      - yes
    * - ``rotator``
      - complex gain and phase per channel, set by the host
@@ -57,27 +57,27 @@ in a column against the west core edge.
      - yes
    * - ``dpd``
      - memory-polynomial predistorter, orders 1, 3 and 5, taps 0 and 1
-     - 2
+     - 1
      - yes
    * - ``cnv_if``
      - DAC and ADC frame timing, the two dual-clock FIFOs, fault blanking, frame parity
-     - 3 (core side), 0 (ADC side), 2 (DAC side)
+     - 2 (core side), 3 (ADC side), 1 (DAC side)
      - core side
    * - ``feedback``
      - mixing to baseband, half-band decimation, normalization, capture writes
-     - 0
+     - 2
      - yes
    * - ``corr_engine``
      - one correlation lane (LANES = 1) and the coefficient update
-     - 1
+     - 0
      - yes
    * - ``mbist``
      - March C- test of the 14 memories through their BIST ports
-     - 3
+     - 0
      - yes
    * - ``env_store``, ``coef_store``, ``capture_store``
      - the 14 SRAM macros with their read registers, port muxes and BIST compare
-     - 3, 3, 0
+     - 3, 1, 3
      - no
 
 The drive path is ``env_unit``, ``rotator``, ``dpd`` and the DAC FIFO in ``cnv_if``. The core handles
@@ -505,12 +505,12 @@ Clocks and modes
    * - ``clk_cnv``
      - pad clk_cnv
      - 20 ns
-     - not used, converter roots take group 0 (ADC) and group 2 (DAC)
+     - not used, converter roots take group 3 (ADC) and group 1 (DAC)
      - as shift
    * - ``spi_sclk``
      - pad spi_sclk
      - 100 ns (10 MHz) or slower
-     - not used, the SPI root takes group 2
+     - not used, the SPI root takes group 3
      - as shift
 
 The modes are set by test_mode and scan_en: func (test_mode = 0), shift (test_mode = 1, scan_en = 1)
@@ -607,32 +607,33 @@ a group clock to the converter or SPI root muxed onto it.
      - Share of scan flops (placed)
    * - 0
      - 0 to 3
-     - feedback, capture_store, ADC side of cnv_if
-     - 24.8%
+     - corr_engine (engine control and its lane), regs, sequencer, mbist
+     - 25.1%
    * - 1
      - 4 to 7
-     - corr_engine (engine control and its lane), regs, sequencer
-     - 25.2%
+     - env_unit, dpd, coef_store, DAC side of cnv_if
+     - 24.9%
    * - 2
      - 8 to 11
-     - env_unit, dpd, DAC side of cnv_if, spi_slave
-     - 24.9%
+     - feedback, core side of cnv_if
+     - 25.2%
    * - 3
      - 12 to 15
-     - rotator, env_store, coef_store, core side of cnv_if, mbist
-     - 25.2%
+     - capture_store, ADC side of cnv_if, rotator, env_store, spi_slave
+     - 24.8%
 
 The four chains of a group must be within 5% of each other and of the other groups' chains. If one
 group's chains are all 5% longer than the rest, it holds 4.2 / (4.2 + 12) = 25.9% of the flops, and
 if they are all 5% shorter it holds 4 / (4 + 12.6) = 24.1%. Each group must therefore hold 24.1 to 25.9%
 of the scan flops. The group of each unit is a constant in ``ptx_core``, and the groups are balanced by
-flop count rather than by floorplan region, so some units sit in a group that is not their region. The
-sequencer and regs, placed north of centre, share group 1 with the engine, spi_slave joins the drive
-path in group 2, and the rotator and the envelope and coefficient stores in the east column are in
-group 3. A second lane, if LANES is ever raised, would run in group 0. The shares in the table are from
-the placed design with 9,415 scan flops, whose chains hold 583 to 592 flops, 1.5% apart. The phase
-counter and the reset synchronizers are the only flops outside the chains. One load is 592 shifts at
-25 MHz, about 24 us.
+flop count rather than by floorplan region, so some units sit in a group that is not their region.
+Group 0 holds the engine with the register file, sequencer and memory test north of centre, group 1
+the drive path of the east column, group 2 the feedback with the core side of the converter FIFOs,
+and group 3 the capture column with the ADC side, joined by the rotator, the envelope store and the
+SPI logic. A second lane, if LANES is ever raised, would run in group 2. The shares in the table are
+from the placed design with 9,678 scan flops, whose chains hold 599 to 610 flops, 1.8% apart. The
+phase counter and the reset synchronizers are the only flops outside the chains. One load is 610
+shifts at 25 MHz, about 24 us.
 
 
 Pins and pads
@@ -696,15 +697,20 @@ density is 1.969 / (3.803 - 0.152) = 54%.
 
 The macro pins lie along one long edge of each macro. The eight capture macros form a column against the
 west core edge above the keep-out, in back-to-back pairs, so that every pin edge faces an east-west
-channel. With four pairs and five channels of about 40 um the column is about 1,150 um tall and ends
-about 1,540 um above the core bottom. A strip of 60 um between the west core edge and the column holds
+channel. Each channel carries the pins of two macros, about 600 nets at its east mouth, and signals
+have only Metal3 and Metal5 for horizontal wires, so the channels are 170 um wide (run r06 in
+``runs/`` records how 40 um overflowed in global routing). With four pairs and four channels the
+column is 4 * 237.6 + 4 * 170 = 1,630 um tall above the keep-out, inside the 1,663 um that the core
+leaves there. A strip of 60 um between the west core edge and the column holds
 the ADC and fault pin registers, and the ADC FIFO write bus crosses the column on Metal5 to the FIFO
 storage beside the feedback unit. The feedback unit and the correlation lanes sit at the east mouths of
 the capture channels.
 
-The four envelope macros and the two coefficient macros form a column against the east core edge, the
-coefficient pair nearest the core centre. The column is 4 * 118.78 + 2 * 64.36 = 604 um of macros plus
-its channels. env_unit, rotator and dpd sit beside it, and the DAC side of ``cnv_if`` sits below it
+The four envelope macros and the two coefficient macros form a column against the east core edge, with
+the coefficient pair on top and nearest the core centre. The column is 4 * 118.78 + 2 * 64.36 = 604 um
+of macros plus two channels of 150 um. It sits 250 um below the core's centre line, so that its
+channels lie beside capture macros rather than beside capture channels: where the two lined up,
+their wires met in one horizontal band across the core. env_unit, rotator and dpd sit beside it, and the DAC side of ``cnv_if`` sits below it
 near the DAC pads. The two columns leave 1,950 - 60 - 2 * 784 = 322 um between them where they
 overlap. spi_slave, regs, sequencer and mbist are placed north of centre near their pads, and clk_rst
 south of centre near the clock pads. Every macro keeps its default orientation or its mirror about the
