@@ -97,3 +97,14 @@ without SRAMs and pads.
      - 0 (router)
      - 1.186
      - `r07_first_route.rst`
+   * - r08 first sign-off
+     - a5c085d
+     - sign-off (stopped)
+     - 60,547
+     - (not extracted)
+     - 
+     - 
+     - 
+     - 
+     - 1.186
+     - `r08_first_signoff.rst`
