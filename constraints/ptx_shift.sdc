@@ -23,18 +23,20 @@ set_clock_uncertainty -setup 0.2 [get_clocks {clk_core clk_group*}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_group*}]
 
 # Scan chains
-# Chain i enters at adc_data[i], leaves at dac_data[i] and shifts on the clock of group i/4.
+# Chain i enters at adc_data[i], leaves at dac_data[i] and shifts on the clock of group i/4. The
+# tester drives every input 5 ns after the clock edge it belongs to, so an input never changes
+# within the hold window of the edge that follows the clock tree.
 for {set i 0} {$i < 16} {incr i} {
     set clock clk_group[expr {$i / 4}]
-    set_input_delay -clock $clock -max 10.0 [get_ports "adc_data\[$i\]"]
-    set_input_delay -clock $clock -min 0.0 [get_ports "adc_data\[$i\]"]
+    set_input_delay -clock $clock -max 5.0 [get_ports "adc_data\[$i\]"]
+    set_input_delay -clock $clock -min 5.0 [get_ports "adc_data\[$i\]"]
     set_output_delay -clock $clock -max 10.0 [get_ports "dac_data\[$i\]"]
     set_output_delay -clock $clock -min 0.0 [get_ports "dac_data\[$i\]"]
 }
 
 # Other ports, against the pad clock
-set_input_delay -clock clk_core -max 2.0 [get_ports {adc_frame fault spi_mosi spi_cs_n}]
-set_input_delay -clock clk_core -min 0.0 [get_ports {adc_frame fault spi_mosi spi_cs_n}]
+set_input_delay -clock clk_core -max 5.0 [get_ports {adc_frame fault spi_mosi spi_cs_n}]
+set_input_delay -clock clk_core -min 5.0 [get_ports {adc_frame fault spi_mosi spi_cs_n}]
 set_output_delay -clock clk_core -max 1.0 [get_ports {dac_frame blank spi_miso pulse_active irq}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {dac_frame blank spi_miso pulse_active irq}]
 

@@ -77,14 +77,19 @@ load_ff = 10000
 [[timing.port]]
 name = ["adc_data*", "dac_data*"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 5.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift", "capture"]
-input_ns = [0.0, 2.0]
+modes = ["shift"]
+input_ns = [5.0, 5.0]
 output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [5.0, 5.0]
 
 [[timing.port]]
 name = ["*"]
@@ -96,6 +101,10 @@ load_ff = 2000
 [[timing.macro_pin]]
 name = ["u_pad_dac_data*.u_cell/pad", "u_pad_dac_frame.u_cell/pad", "u_pad_blank.u_cell/pad"]
 reason = "the DAC connector's 10 pF board load lies beyond the pad's max_capacitance but inside its delay tables"
+
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_pulse_active.u_cell/pad"]
+reason = "the 2 pF board load of the status and MISO pins gives a 1.26 ns edge at the pad, above the 1.2 ns slew limit that the pad's Liberty states but inside its delay tables"
 
 # Crossings
 [[crossing]]
