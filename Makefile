@@ -143,3 +143,18 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Whole sign-off: every stage to the GDS, the sign-off command, then the project's own checks
+# on the final layout
+FINAL_DEF := $(BUILD)/final/$(DESIGN)_final.def
+OWN_CHECKS := check-floorplan check-scan check-hold scan-sim reset-x place-checks
+
+.PHONY: signoff
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full; \
+	    status=$$?; \
+	    for check in $(OWN_CHECKS); do \
+	        $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; \
+	    done; \
+	    exit $$status

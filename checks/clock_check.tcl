@@ -50,7 +50,16 @@ foreach clock [concat clk_core $group_clocks $other_clocks] {
     if {[llength [get_clocks -quiet $clock]] == 0} {
         cannot_run "the SDC defines no clock $clock"
     }
-    set pins($clock) [all_registers -clock [get_clocks $clock] -clock_pins]
+    # A register behind a test clock mux is reached by its func clock and, through the mux's test
+    # input, by a group clock that case analysis turns off; it counts only for the clocks that
+    # really arrive at its pin.
+    set pins($clock) {}
+    foreach pin [all_registers -edge_triggered -clock [get_clocks $clock] -clock_pins] {
+        set arriving [lmap arriving_clock [get_property $pin clocks] {get_property $arriving_clock full_name}]
+        if {$clock in $arriving && [llength $arriving] == 1} {
+            lappend pins($clock) $pin
+        }
+    }
 }
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
