@@ -110,6 +110,10 @@ set domain {}
 set spreads {}
 foreach clock [concat $group_clocks $other_clocks clk_core] {
     set values [arrivals $pins($clock)]
+    if {[llength $values] == 0 && $clock eq "clk_core"} {
+        # clk_core's own registers are only the phase counter and reset synchronizers
+        continue
+    }
     if {[llength $values] == 0} {
         cannot_run "no register clock pin of $clock has an arrival"
     }
