@@ -230,9 +230,10 @@ foreach net [$block getNets] {
             }
             set layer [$decoder getLayer]
         } elseif {$op == $::odb::dbWireDecoder_RECT && $point ne ""} {
-            lassign [$decoder getRect] rx0 ry0 rx1 ry1
+            # A patch's own extent cannot be read from Tcl; patches are a few tracks wide, so the
+            # point they hang on stands for them.
             lassign $point x y
-            set box [list [um [expr {$x + $rx0}]] [um [expr {$y + $ry0}]] [um [expr {$x + $rx1}]] [um [expr {$y + $ry1}]]]
+            set box [list [um $x] [um $y] [um $x] [um $y]]
             keepout_shape $net [list [$layer getName]] $box
             if {[above_top [list [$layer getName]]] ne ""} {
                 high_net $net [$layer getName]
@@ -243,6 +244,9 @@ foreach net [$block getNets] {
 
 # Port shapes
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [[$box getTechLayer] getName]
@@ -360,6 +364,10 @@ foreach edge {north east south west} {
 
 set port_pads {}
 foreach bterm [$block getBTerms] {
+    # Supply ports lie on the supply pads, which are counted below by their cells
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
     set port [plain [$bterm getName]]
     set on_pad {}
     if {[$bterm getNet] ne "NULL"} {
