@@ -108,3 +108,14 @@ without SRAMs and pads.
      - 
      - 1.186
      - `r08_first_signoff.rst`
+   * - r09 sign-off
+     - f5ba624
+     - sign-off
+     - 60,547
+     - -0.330 (func, slow)
+     - -0.330
+     - -2.013 (capture)
+     - 0
+     - 0 (router)
+     - 1.193
+     - `r09_signoff.rst`
