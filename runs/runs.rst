@@ -119,3 +119,14 @@ without SRAMs and pads.
      - 0 (router)
      - 1.193
      - `r09_signoff.rst`
+   * - r10 test-mode timing
+     - 8c18ee3
+     - timing only, layout of r09
+     - 60,547
+     - -0.330 (func, slow)
+     - -0.330
+     - +0.044
+     - 
+     - 
+     - 1.193
+     - `r10_test_mode_timing.rst`
