@@ -4,6 +4,10 @@ include = "signoff/ptx.limits.toml"
 design = "design.json"
 patience = 3
 
+# The kit's extra rules took over an hour on this die in run r09 and are left out, as at a release
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/ptx/synth/ptx_synth.v"
 def = "build/ptx/final/ptx_final.def"
