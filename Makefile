@@ -115,7 +115,7 @@ reset-x:
 
 # Sign-off runs
 SIGNOFF_CONFIG := signoff/ptx.toml
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-early
 
