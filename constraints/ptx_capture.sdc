@@ -21,11 +21,10 @@ set_clock_uncertainty -setup 0.2 [get_clocks {clk_core clk_group*}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_group*}]
 
 # Ports, against the pad clock
-# The tester drives every input 5 ns after a pad edge and strobes the outputs 5 ns after the next
-# one, as in shift, so the 10 pF DAC connector has a whole pad period and a half to settle.
+# The tester drives every input 5 ns after a pad edge and strobes the outputs at the next one.
 set_input_delay -clock clk_core -max 5.0 [get_ports {adc_data[*] adc_frame fault spi_mosi spi_cs_n}]
 set_input_delay -clock clk_core -min 5.0 [get_ports {adc_data[*] adc_frame fault spi_mosi spi_cs_n}]
-set_output_delay -clock clk_core -max -5.0 [get_ports {dac_data[*] dac_frame blank spi_miso pulse_active irq}]
+set_output_delay -clock clk_core -max 0.0 [get_ports {dac_data[*] dac_frame blank spi_miso pulse_active irq}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {dac_data[*] dac_frame blank spi_miso pulse_active irq}]
 
 # Trigger

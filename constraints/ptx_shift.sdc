@@ -35,10 +35,10 @@ for {set i 0} {$i < 16} {incr i} {
 }
 
 # Other ports, against the pad clock
-# As in capture, the tester strobes outputs 5 ns after the next pad edge.
+# The tester strobes outputs at the next pad edge.
 set_input_delay -clock clk_core -max 5.0 [get_ports {adc_frame fault spi_mosi spi_cs_n}]
 set_input_delay -clock clk_core -min 5.0 [get_ports {adc_frame fault spi_mosi spi_cs_n}]
-set_output_delay -clock clk_core -max -5.0 [get_ports {dac_frame blank spi_miso pulse_active irq}]
+set_output_delay -clock clk_core -max 0.0 [get_ports {dac_frame blank spi_miso pulse_active irq}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {dac_frame blank spi_miso pulse_active irq}]
 
 # Trigger

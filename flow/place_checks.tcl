@@ -26,12 +26,6 @@ foreach mode {func shift capture} {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     set setup_log [utl::redirectStringEnd]
     foreach line [split $setup_log "\n"] {
-        # The test modes' outputs are strobed 5 ns after the next pad edge and held from the edge
-        # itself, so their -min lies over their -max on purpose; the timer flags that (STA-3438)
-        # and times both as given.
-        if {[string match "*STA-3438*" $line]} {
-            continue
-        }
         if {[string trim $line] ne ""} {
             lappend failures "$mode: $line"
         }

@@ -88,11 +88,13 @@ output_ns = [0.0, 10.0]
 name = ["*"]
 modes = ["shift"]
 input_ns = [5.0, 5.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["capture"]
 input_ns = [5.0, 5.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["*"]
