@@ -33,4 +33,9 @@ pad edge, outputs strobed 5 ns after the next edge.
      - -2.013 ns
      - +0.044 ns
 
-The one miss left is the register read mux of regs in func mode at the slow corner.
+A strobe 5 ns after the next pad edge is a negative output delay, which the sign-off command's port
+budgets cannot state, and the early run in CI failed 'sdc' on it. Test-mode outputs are now due at
+the next pad edge (commit 00fc807). With that, one capture-mode output misses: dac_data[8], the end
+of chain 8 through its scan-out mux into the 10 pF connector, by 0.147 ns at the slow corner. The
+other miss is the register read mux of regs in func mode at the slow corner (-0.330 ns); every hold
+check is met.

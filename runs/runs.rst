@@ -120,7 +120,7 @@ without SRAMs and pads.
      - 1.193
      - `r09_signoff.rst`
    * - r10 test-mode timing
-     - 8c18ee3
+     - 00fc807
      - timing only, layout of r09
      - 60,547
      - -0.330 (func, slow)
