@@ -8,7 +8,9 @@ each; the router reported no violation and no antenna after repair.
 Passed: lock, design, bench (17 items, all twelve runs), coverage, gatesim (synthesized and final
 netlists from three random starts and from all ones), size, structure, crossings, equiv,
 placement, macros, grid, routing, antenna, parasitics, corners, clocks, electrical, sdc,
-constrained, exceptions, power and ir. IR drop of the func workload was 0.22% on VDD and 0.25% on
+constrained, exceptions, power, ir and lvs (every pin and port on its net in the GDS extracted by
+Magic), and rtl (383 of 32,988 compare points rest on 20,000 random cycles, the lane's basis
+multiplier). DRC with the density and extra rules had not finished when these records were written. IR drop of the func workload was 0.22% on VDD and 0.25% on
 VSS, against the specification's 1.6%.
 
 Timing missed in three places:
