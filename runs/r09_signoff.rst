@@ -10,7 +10,15 @@ netlists from three random starts and from all ones), size, structure, crossings
 placement, macros, grid, routing, antenna, parasitics, corners, clocks, electrical, sdc,
 constrained, exceptions, power, ir and lvs (every pin and port on its net in the GDS extracted by
 Magic), and rtl (383 of 32,988 compare points rest on 20,000 random cycles, the lane's basis
-multiplier). DRC with the density and extra rules had not finished when these records were written. IR drop of the func workload was 0.22% on VDD and 0.25% on
+multiplier). DRC had not finished when these records were written; its density deck had, with 35 markers:
+
+::
+
+    M2.j 1 (Metal2 density 30.6% over the die, 35% needed)
+    M2Fil.h 14, M5Fil.h 10, M3Fil.h 7, M4Fil.h 3 (density windows)
+
+The fill script's Metal2 bars (commit after this layout) raised Metal2 to 32.6% on a trial layout,
+which is still short; the fill needs another pass. IR drop of the func workload was 0.22% on VDD and 0.25% on
 VSS, against the specification's 1.6%.
 
 Timing missed in three places:
