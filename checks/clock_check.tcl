@@ -100,12 +100,12 @@ proc spread_line {name values} {
         set sum [expr {$sum + [lindex $value 0]}]
     }
     set spread [expr {[lindex $last 0] - [lindex $first 0]}]
-    say [format "%-11s %6d %8.3f %8.3f %8.3f %8.3f   %s" $name $count [lindex $first 0] \
-        [expr {$sum / $count}] [lindex $last 0] $spread [lindex $last 1]]
+    say [format "%-11s %6d %8.3f %8.3f %8.3f %8.3f   %s   %s" $name $count [lindex $first 0] \
+        [expr {$sum / $count}] [lindex $last 0] $spread [lindex $first 1] [lindex $last 1]]
     return $spread
 }
 
-say [format "%-11s %6s %8s %8s %8s %8s   %s" clock pins min mean max spread "latest pin"]
+say [format "%-11s %6s %8s %8s %8s %8s   %s   %s" clock pins min mean max spread "earliest pin" "latest pin"]
 set domain {}
 set spreads {}
 foreach clock [concat $group_clocks $other_clocks clk_core] {

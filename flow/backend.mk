@@ -1,16 +1,16 @@
-# Layout stages after placement: clock tree, routing, final files and GDS, ECO, hand-off views
+# Layout stages after placement: clock tree, routing, ECO, final files and GDS, hand-off views
 #
 # Included by the Makefile after the placement stages, whose stage_db, layout_stage and
 # content_stamp it uses.
 
-.PHONY: cts route finish eco views
+.PHONY: cts route eco finish views
 
 # The router's result depends on its thread count, so every stage here runs on the same number.
 BACKEND_THREADS := 8
+EXTRACT = openroad -no_init -no_splash -exit
 SDC_FILES := $(wildcard constraints/*.sdc)
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEALRING := $(KIT_KLAYOUT)/tech/scripts/sealring.py
-ECO_SPEF_DIR ?= $(BUILD)/signoff/parasitics
 
 # Clock tree and routing
 # The route stage stops with an error when global routing overflows.
@@ -36,6 +36,22 @@ define stream_gds
 	rm -f $(1)/$(DESIGN)_$(2)_streamed.gds $(1)/$(DESIGN)_$(2)_sealed.gds
 endef
 
+# Timing ECO on the routed database: every mode at both corners on the routed layout's extracted
+# parasitics, then the changed nets routed again
+ROUTE_SPEF := $(BUILD)/route/$(DESIGN)_route.spef
+$(eval $(call content_stamp,extract,flow/extract.tcl))
+
+$(ROUTE_SPEF): $(call stamp,extract) $(call stage_db,route)
+	EXTRACT_DEF=$(BUILD)/route/$(DESIGN)_route.def EXTRACT_SPEF=$@ \
+	    $(TIME) $(BUILD)/route/extract_time.txt $(EXTRACT) flow/extract.tcl \
+	    > $(BUILD)/route/extract.log 2>&1 || (tail -20 $(BUILD)/route/extract.log; exit 1)
+
+$(eval $(call layout_stage,eco,$(SDC_FILES)))
+$(call stage_db,eco): $(call stage_db,route) $(ROUTE_SPEF)
+$(call stage_db,eco): export THREADS := $(BACKEND_THREADS)
+$(call stage_db,eco): export ECO_FROM := route
+$(call stage_db,eco): export ECO_SPEF := $(abspath $(ROUTE_SPEF))
+
 # Checks of the routed layout, database, DEF, netlist and GDS
 FINAL := $(BUILD)/final
 FINAL_GDS := $(FINAL)/$(DESIGN)_final.gds
@@ -43,33 +59,12 @@ $(eval $(call content_stamp,finish,flow/finish.tcl flow/setup.tcl flow/gds.py))
 
 finish: $(FINAL_GDS)
 
-$(FINAL_GDS): $(call stamp,finish) $(call stage_db,route)
+$(FINAL_GDS): $(call stamp,finish) $(call stage_db,eco)
 	mkdir -p $(FINAL)
-	FINISH_FROM=route FINISH_TO=final THREADS=$(BACKEND_THREADS) \
+	FINISH_FROM=eco FINISH_TO=final THREADS=$(BACKEND_THREADS) \
 	    $(TIME) $(FINAL)/time.txt $(LAYOUT) flow/finish.tcl > $(FINAL)/finish.log 2>&1 \
 	    || (tail -20 $(FINAL)/finish.log; exit 1)
 	$(call stream_gds,$(FINAL),final)
-
-# ECO on the final layout, timed with the sign-off parasitics, then checked and streamed again
-ECO_FINAL := $(BUILD)/eco_final
-ECO_GDS := $(ECO_FINAL)/$(DESIGN)_eco_final.gds
-ECO_SPEF := $(addprefix $(ECO_SPEF_DIR)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/setup.tcl $(SDC_FILES)))
-
-eco: $(ECO_GDS)
-
-$(call stage_db,eco): $(call stamp,eco) $(FINAL_GDS) $(ECO_SPEF)
-	mkdir -p $(BUILD)/eco
-	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) THREADS=$(BACKEND_THREADS) \
-	    $(TIME) $(BUILD)/eco/time.txt $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
-	    || (tail -20 $(BUILD)/eco/eco.log; exit 1)
-
-$(ECO_GDS): $(call stage_db,eco) $(call stamp,finish)
-	mkdir -p $(ECO_FINAL)
-	FINISH_FROM=eco FINISH_TO=eco_final THREADS=$(BACKEND_THREADS) \
-	    $(TIME) $(ECO_FINAL)/time.txt $(LAYOUT) flow/finish.tcl > $(ECO_FINAL)/finish.log 2>&1 \
-	    || (tail -20 $(ECO_FINAL)/finish.log; exit 1)
-	$(call stream_gds,$(ECO_FINAL),eco_final)
 
 # Hand-off views of the final layout
 # Liberty and SPEF for each corner (one session a corner), the LEF abstract, and the SDC of each

@@ -34,15 +34,6 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set report_dir $::build_dir/cts
 
-# Clock arrival at a pin, midway between early and late, for the rising edge of the slow corner
-proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    return {}
-}
-
 # Register clock arrival spread by clock and corner
 # Each rising-edge register counts midway between early and late, as sign-off counts it for port
 # budgets. The SRAMs are left out of the spread and shown as their offset from the register mean.
@@ -128,89 +119,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_register_spread $report_dir/spread_tree.rpt
 
-# SRAM clock pins ahead of the registers
-# Each SRAM leaves its leaf net for the tree net, on its own ungated branch, whose slow-corner
-# arrival lies nearest the register mean less the advance, with room for two more loads and not
-# too far away. The earlier clock gives the read path into the read registers more time and
-# lowers the hold padding that the SRAM inputs need.
-set sram_advance 0.25
-set sram_reach 250.0
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-proc tree_buffer {inst} {
-    return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
-}
-foreach ram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
-    set inst [$block findInst [get_full_name $ram]]
-    set clock_pins [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
-    set leaf [[lindex $clock_pins 0] getNet]
-
-    # Root of the branch: the first driver above the leaf that is not a tree buffer
-    set root $leaf
-    while {[set driver [clock_driver $root]] ne "NULL" && [tree_buffer [$driver getInst]]} {
-        set root [[[$driver getInst] findITerm A] getNet]
-    }
-
-    # Register mean of the branch
-    set times {}
-    set pending [list $root]
-    set branch {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        lappend branch $net
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set load [$iterm getInst]
-            if {[tree_buffer $load]} {
-                lappend pending [[$load findITerm X] getNet]
-            } elseif {![[$load getMaster] isBlock] && [$iterm isClocked]} {
-                lappend times [clock_arrival [sta::db_to_sta_pin $iterm]]
-            }
-        }
-    }
-    set times [lsearch -all -inline -not -exact $times {}]
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_advance}]
-
-    # Nearest tree net to the target
-    lassign [[lindex $clock_pins 0] getAvgXY] -> pin_x pin_y
-    set best $leaf
-    set best_cost 1e9
-    foreach net $branch {
-        set driver [clock_driver $net]
-        if {$driver eq "NULL" || $net eq $leaf || [llength [$net getITerms]] > 7} {
-            continue
-        }
-        lassign [$driver getAvgXY] -> x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance > $sram_reach} {
-            continue
-        }
-        set arrival [clock_arrival [sta::db_to_sta_pin $driver]]
-        if {$arrival eq {}} {
-            continue
-        }
-        set cost [expr {abs($arrival - $target) + 0.0005 * $distance}]
-        if {$cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
-    }
-    foreach iterm $clock_pins {
-        $iterm disconnect
-        $iterm connect $best
-    }
-    puts [format "cts: %s clock from %s to %s" [$inst getName] [$leaf getName] [$best getName]]
-}
-estimate_parasitics -placement
-report_register_spread $report_dir/spread_sram.rpt
+# The SRAM clock pins stay on the leaves that the tree gives them. Taking them from nets higher up
+# the tree, 0.25 ns ahead of the registers, loaded those nets and made the read registers beside the
+# SRAMs late, so that the slow-corner arrival spread reached 0.95 ns over the core domain once
+# routed (run r09), against the 0.6 ns limit.
 
 # Setup repair at both corners
 repair_design

@@ -1,39 +1,48 @@
-# Timing ECO on the final layout, timed with the sign-off parasitics of each corner
+# Timing ECO on the routed layout: every mode at both corners, timed on the extracted parasitics
+# of that layout, then the changed nets routed again
 
 source [file dirname [info script]]/setup.tcl
 
-# Corner views
-set libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Fast corner views beside the slow ones of the setup
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
-set libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach ram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-    lappend libs(slow) $kit/sg13g2_sram/lib/${ram}_slow_1p08V_125C.lib
-    lappend libs(fast) $kit/sg13g2_sram/lib/${ram}_fast_1p32V_m55C.lib
+    lappend slow_libs $kit/sg13g2_sram/lib/${ram}_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/${ram}_fast_1p32V_m55C.lib
 }
-foreach lib $libs(fast) {
+foreach lib $fast_libs {
     read_liberty $lib
 }
-set spef(slow) $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-set spef(fast) $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-foreach corner {slow fast} {
-    if {![file readable $spef($corner)]} {
-        error "eco: no sign-off parasitics $spef($corner)"
-    }
+
+load_stage $::env(ECO_FROM)
+
+# Parasitics of the routed layout, one model for every corner
+if {![file readable $::env(ECO_SPEF)]} {
+    error "eco: no parasitics $::env(ECO_SPEF)"
 }
+read_spef -name routed $::env(ECO_SPEF)
 
-load_stage final
-
+# Modes and scenes
+# The modes differ by case analysis on test_mode and scan_en and by their clocks, so a repair for
+# one can break another: all six scenes are timed together.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-foreach corner {slow fast} {
-    define_scene $corner -liberty $libs($corner)
+set sdc_dir [file dirname $::env(SDC_FILE)]
+set modes {func shift capture}
+foreach mode $modes {
+    read_sdc -mode $mode $sdc_dir/ptx_$mode.sdc
 }
-set_propagated_clock [all_clocks]
-set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set_extraction_rules_file $rc_rules
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef($corner)
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs -spef routed
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs -spef routed
+}
+set_mode func
+set scenes {}
+foreach mode $modes {
+    lappend scenes ${mode}_slow ${mode}_fast
 }
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -42,14 +51,30 @@ set_dont_use {
     sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1
     sg13g2_ebufn_* sg13g2_einvn_*
 }
+set_opt_config -close_reachable 1
 
 set block [ord::get_db_block]
 set report_dir $::build_dir/eco
-puts "eco: before"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+file mkdir $report_dir
+
+proc report_scenes {label} {
+    foreach scene $::scenes {
+        foreach {kind delay} {setup max hold min} {
+            set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack]
+            set worst {}
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {$worst eq {} || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            puts [format "eco: %-7s %-13s %-5s %s" $label $scene $kind $worst]
+        }
+    }
+}
+report_scenes before
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/setup_before.rpt
 
 # Cells as they stand, to find what the repair touches
 proc cell_state {} {
@@ -64,18 +89,25 @@ remove_fillers
 set before [cell_state]
 
 # Repair
-# Slew and load limits first, since a weak driver on a long routed wire is the usual cause of a
-# setup miss that only extraction shows. Then hold, with the SRAM inputs kept 0.1 ns further from
-# their limit as in the clock tree stage, and setup on what hold left.
+# Limits first, then setup, then hold with the SRAM inputs kept 0.1 ns further from their limit as
+# in the clock tree stage.
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin 0.05
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
     -filter "name == A_CLK || name == A_BIST_CLK"]
-set_clock_uncertainty -hold 0.15 $sram_clock_pins
+foreach mode $modes {
+    set_mode $mode
+    set_clock_uncertainty -hold 0.15 $sram_clock_pins
+}
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
-unset_clock_uncertainty -hold $sram_clock_pins
-repair_timing -setup -setup_margin 0.02
+foreach mode $modes {
+    set_mode $mode
+    unset_clock_uncertainty -hold $sram_clock_pins
+}
+set_mode func
 detailed_placement
+report_scenes repaired
 
 # Nets of new, resized or moved cells lose their wires, so that the router lays them anew
 set touched {}
@@ -98,24 +130,18 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
-# Antennas, detailed route and fill
+# Antennas, fill cells and detailed route
 repair_antennas sg13g2_antennanp -ratio_margin 20
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -output_drc $report_dir/route_drc.rpt -verbose 1
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $report_dir/route_drc.rpt -verbose 1
+check_antennas -report_file $report_dir/antenna.rpt
+global_connect
 
 save_stage eco
-
-# Timing after the ECO, on fresh extraction
-extract_parasitics -ext_model_file $rc_rules -for_timing
-puts "eco: after"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_design_area
+report_design_area > $report_dir/area.rpt

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-# Routed stage in, and the stage of the checked files out (route and final, or eco and eco_final)
+# Routed stage in, and the stage of the checked files out
 set from_stage $::env(FINISH_FROM)
 set to_stage $::env(FINISH_TO)
 load_stage $from_stage
