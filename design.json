@@ -86,10 +86,10 @@
       "+test=loop_delay",
       "+test=long_gap",
       "+test=interp",
-      "+test=spi_first",
-      "+test=mbist",
+      "+test=spi_first,mbist",
       "+test=adc_phases",
-      "+test=odd_gap"
+      "+test=odd_gap",
+      "+test=shift_power"
     ]
   },
   "spec": "doc/plan.rst",

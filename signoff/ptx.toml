@@ -188,9 +188,19 @@ ports = []
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan; chains enter at adc_data and leave at dac_data through the scan-out muxes"
 
+# The func workload is the default; the random-pattern shift workload is its variant:
+# signoff run signoff/ptx.toml -D power_test=shift_power -D power_mode=shift
+[vars]
+power_test = "workload"
+power_mode = "func"
+
+# Each workload prints the window that power is read over: the third pulse with its capture, or
+# the random-pattern shift alone.
 [power]
-workload = "test=workload"
-mode = "func"
+workload = "test=$power_test"
+mode = "$power_mode"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # Lockup latches
 [[allow]]

@@ -1769,6 +1769,192 @@ package ptx_bench_pkg;
             expect_reg(cap_address(4, 9, 1), 32'haaaa_aaaa, "CAP word after a refused write");
         endtask
 
+        // Test modes, driven as a tester would: the pad clock is stopped low whenever a mode pin or rst_n moves,
+        // and every other input changes 5 ns after a rising pad edge.
+        localparam real PAD_PERIOD    = 10.0;
+        localparam int  SHIFT_CYCLES  = 4097;
+        localparam int  IRQ_PULSE     = 5;
+        localparam int  ACCEPT_PULSE  = 3;
+
+        logic [31:0] pattern_state = 32'h2545_f491;
+        bit          pad_sampling = 1'b0;
+        logic [15:0] pad_dac[$];
+        logic [3:0]  pad_status[$];
+        logic        pad_miso_high = 1'b0;
+        logic        pad_unknown = 1'b0;
+        logic        pre_pulse_active;
+        logic        pre_irq;
+
+        function logic [15:0] next_pattern();
+            pattern_state = pattern_state ^ (pattern_state << 13);
+            pattern_state = pattern_state ^ (pattern_state >> 17);
+            pattern_state = pattern_state ^ (pattern_state << 5);
+            return pattern_state[15:0];
+        endfunction
+
+        // Outputs are read 1 ns before each rising edge, after every flop and lockup latch has settled.
+        task pad_cycle();
+            #(PAD_PERIOD / 2.0 - 1.0);
+            pre_pulse_active = pins.pulse_active;
+            pre_irq = pins.irq;
+            if (pad_sampling) begin
+                pad_dac.push_back(pins.dac_data);
+                pad_status.push_back({pins.dac_frame, pins.blank, pins.pulse_active, pins.irq});
+                if (pins.spi_miso !== 1'b0) pad_miso_high = 1'b1;
+                if ($isunknown({pins.dac_data, pins.dac_frame, pins.blank, pins.spi_miso, pins.pulse_active, pins.irq}))
+                    pad_unknown = 1'b1;
+            end
+            #1.0;
+            pins.clk_core = 1'b1;
+            #(PAD_PERIOD / 2.0);
+            pins.clk_core = 1'b0;
+        endtask
+
+        task test_reset();
+            #50.0;
+            pins.rst_n = 1'b0;
+            #200.0;
+            pins.rst_n = 1'b1;
+            #50.0;
+        endtask
+
+        task set_scan_en(input logic value);
+            #40.0;
+            pins.scan_en = value;
+            #40.0;
+        endtask
+
+        // In test mode rst_n also holds the SPI shift logic, so the frame is counted from the first pad edge
+        // after the reset and only one write fits between resets.
+        task test_write(input logic [15:0] address, input logic [31:0] data);
+            logic [55:0] bits;
+            bits = {8'h02, address, data};
+            for (int k = 55; k >= 0; k--) begin
+                pins.spi_mosi = bits[k];
+                pad_cycle();
+            end
+            pins.spi_mosi = 1'b0;
+        endtask
+
+        // random-pattern shift for the power and IR drop of mode shift
+        task test_shift_power();
+            int   shifts;
+            int   delay;
+            int   found;
+            int   chains;
+            int   first_irq;
+            bit   inverted;
+            bit   matched;
+            bit   chained;
+            bit   idle_kept;
+            logic [15:0] scan_in[$];
+
+            void'($value$plusargs("seed=%d", pattern_state));
+            if (pattern_state == 0) pattern_state = 1;
+            pins.core_run = 1'b0;
+            pins.cnv_run = 1'b0;
+            pins.clk_core = 1'b0;
+            note($sformatf("clk_core driven at %0.1f ns in the test modes", PAD_PERIOD));
+
+            // reset in capture, then the status pins at rest
+            pins.test_mode = 1'b1;
+            pins.scan_en = 1'b0;
+            test_reset();
+            if (pins.blank !== 1'b1 || pins.dac_frame !== 1'b0 || pins.pulse_active !== 1'b0 || pins.irq !== 1'b0 ||
+                pins.spi_miso !== 1'b0)
+                fail($sformatf("outputs after rst_n in test mode: dac_frame %b blank %b pulse_active %b irq %b spi_miso %b",
+                               pins.dac_frame, pins.blank, pins.pulse_active, pins.irq, pins.spi_miso));
+            if ($isunknown(pins.dac_data)) fail("dac_data unknown after rst_n in test mode");
+
+            // IRQ_MASK takes trigger_ignored and mbist_done through capture pulses
+            test_write(ADDR_IRQ_MASK, {20'h0, E_TRIGGER_IGNORED | E_MBIST_DONE});
+            repeat (12) pad_cycle();
+            if (pins.irq !== 1'b0 || pins.pulse_active !== 1'b0 || pins.blank !== 1'b1)
+                fail("irq, pulse_active or blank left the idle state in capture");
+
+            // shift
+            set_scan_en(1'b1);
+            $display("FIGURE power_from_ns %0d", longint'($realtime));
+            pad_dac.delete();
+            pad_status.delete();
+            pad_sampling = 1'b1;
+            for (int p = 0; p < SHIFT_CYCLES; p++) begin
+                scan_in.push_back(next_pattern());
+                pins.adc_data = scan_in[p];
+                pad_cycle();
+            end
+            #(PAD_PERIOD / 2.0 - 1.0);
+            pad_dac.push_back(pins.dac_data);
+            pad_status.push_back({pins.dac_frame, pins.blank, pins.pulse_active, pins.irq});
+            pad_sampling = 1'b0;
+            $display("FIGURE power_to_ns %0d", longint'($realtime));
+            if (pad_miso_high) fail("spi_miso high in shift with spi_cs_n high");
+            if (pad_unknown) fail("an output unknown in shift");
+
+            // Chain i shifts at pad edges 4m + i/4 and is read after edge 4m + 3. With scan chains every
+            // dac_data bit is a delayed copy of its adc_data bit, possibly inverted; without them test mode
+            // selects the tie-low and dac_data stays 0.
+            shifts = SHIFT_CYCLES / 4;
+            chains = 0;
+            chained = 1'b0;
+            foreach (pad_dac[p]) if (pad_dac[p] != 16'h0) chained = 1'b1;
+            if (chained) begin
+                for (int i = 0; i < 16; i++) begin
+                    found = -1;
+                    for (delay = 0; delay < shifts - 64 && found < 0; delay++) begin
+                        inverted = pad_dac[4 * delay + 4][i] ^ scan_in[i / 4][i];
+                        matched = 1'b1;
+                        for (int m = delay; m < shifts && matched; m++)
+                            if (pad_dac[4 * m + 4][i] !== (scan_in[4 * (m - delay) + i / 4][i] ^ inverted)) matched = 1'b0;
+                        if (matched) found = delay + 1;
+                    end
+                    if (found < 0) fail($sformatf("dac_data[%0d] carries no copy of scan-in %0d in shift", i, i));
+                    else chains++;
+                end
+                note($sformatf("%0d scan chains seen at dac_data over %0d shifts", chains, shifts));
+            end else begin
+                // Without chains shift only clocks the logic one group at a time, which raises no event.
+                idle_kept = 1'b1;
+                foreach (pad_status[p]) if (pad_status[p][2:0] != 3'b100) idle_kept = 1'b0;
+                if (!idle_kept) fail("blank, pulse_active or irq left the idle state in shift");
+                note($sformatf("no scan chains at dac_data, %0d shifts of the functional logic", shifts));
+            end
+
+            // The shift ended at phase 1. The first capture pulse must still reach every group, so the trigger
+            // synchronizer takes it and the ignored trigger raises irq at a fixed pulse.
+            pins.adc_data = 16'h0;
+            set_scan_en(1'b0);
+            pins.trigger = 1'b1;
+            first_irq = 0;
+            for (int p = 0; p <= 12; p++) begin
+                pad_cycle();
+                if (first_irq == 0 && pre_irq === 1'b1) first_irq = p;
+            end
+            if (!chained && first_irq != IRQ_PULSE)
+                fail($sformatf("trigger_ignored raised irq after capture pulse %0d, expected %0d", first_irq, IRQ_PULSE));
+            pins.trigger = 1'b0;
+
+            // The trigger and the fault pin rise before the same capture pulse. The trigger takes two flops of
+            // group 0 and the fault three edges (the ADC pin register and two flops of group 2), so the pulse
+            // starts at the third capture pulse and the fault aborts it a few pulses later.
+            test_reset();
+            test_write(ADDR_CTRL, CTRL_PULSE_EN);
+            repeat (24) pad_cycle();
+            pins.trigger = 1'b1;
+            pins.fault = 1'b1;
+            for (int p = 0; p <= 12; p++) begin
+                pad_cycle();
+                if (p < ACCEPT_PULSE && pre_pulse_active !== 1'b0)
+                    fail($sformatf("pulse_active high after capture pulse %0d", p));
+                if (p == ACCEPT_PULSE && pre_pulse_active !== 1'b1)
+                    fail("a trigger that reached the sequencer ahead of the fault flag did not start a pulse");
+                if (p == 12 && pre_pulse_active !== 1'b0) fail("the fault did not end the pulse in capture");
+            end
+            pins.trigger = 1'b0;
+            pins.fault = 1'b0;
+            test_reset();
+        endtask
+
         function new(virtual ptx_pins pins_handle);
             pins = pins_handle;
             model = new();
@@ -1778,7 +1964,31 @@ package ptx_bench_pkg;
         endfunction
 
         task run();
-            if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+            string tests;
+            string names[$];
+            int    first;
+            if (!$value$plusargs("test=%s", tests)) tests = "workload";
+            first = 0;
+            for (int i = 0; i <= tests.len(); i++) begin
+                if (i == tests.len() || tests[i] == ",") begin
+                    names.push_back(tests.substr(first, i - 1));
+                    first = i + 1;
+                end
+            end
+            foreach (names[i]) begin
+                if (i > 0) begin
+                    forget_registers();
+                    mon_on = 1'b0;
+                    #1000.0;
+                end
+                run_test(names[i]);
+            end
+            #1000.0;
+            finish_bench();
+        endtask
+
+        task run_test(input string name);
+            test_name = name;
             note($sformatf("test %s, clk_core period %0.3f ns", test_name, core_period));
             case (test_name)
                 "workload":     test_workload();
@@ -1793,10 +2003,9 @@ package ptx_bench_pkg;
                 "mbist":        test_mbist();
                 "adc_phases":   test_adc_phases();
                 "odd_gap":      test_odd_gap();
+                "shift_power":  test_shift_power();
                 default:        fail($sformatf("unknown test %s", test_name));
             endcase
-            #1000.0;
-            finish_bench();
         endtask
 
         task finish_bench();
