@@ -144,17 +144,28 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off: every stage to the GDS, the sign-off command, then the project's own checks
-# on the final layout
+# Whole sign-off: every stage to the GDS, the sign-off command, its shift-mode power variant, then
+# the project's own checks on the final layout. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 FINAL_DEF := $(BUILD)/final/$(DESIGN)_final.def
+SIGNOFF_SPEF := $(BUILD)/signoff_full/parasitics
 OWN_CHECKS := check-floorplan check-scan check-hold scan-sim reset-x place-checks
+SIGNOFF_RECORD ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-shift-power
 
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full; \
 	    status=$$?; \
+	    $(MAKE) --no-print-directory signoff-shift-power || status=1; \
+	    $(MAKE) --no-print-directory check-clocks CHECK_DEF=$(FINAL_DEF) \
+	        CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	        CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
 	    for check in $(OWN_CHECKS); do \
 	        $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; \
 	    done; \
 	    exit $$status
+
+# Power and IR drop of the random-pattern shift workload in mode shift
+signoff-shift-power: finish
+	signoff run $(SIGNOFF_CONFIG) -D power_test=shift_power -D power_mode=shift --only power,ir \
+	    --out $(BUILD)/signoff_shift_power

@@ -498,6 +498,7 @@ proc pin_side {inst} {
 
 set strip [setting WEST_STRIP_UM 60.0]
 set strip_tolerance [setting WEST_STRIP_TOLERANCE_UM 15.0]
+set pair_gap [setting SRAM_PAIR_GAP_UM 2.0]
 set edge_tolerance [setting EDGE_TOLERANCE_UM 5.0]
 set column [lmap index [lsort -integer [dict keys $cap]] {dict get $cap $index}]
 if {[llength $column] > 0} {
@@ -529,8 +530,8 @@ if {[llength $column] > 0} {
         set orients [list [$lower getOrient] [$upper getOrient]]
         set sides [list [pin_side $lower] [pin_side $upper]]
         say [format "capture pair %s: %s, pins %s, gap %.2f um" $pair $orients $sides $gap]
-        if {abs($gap) > 1.0} {
-            violation [format "capture pair %s does not abut (gap %.2f um)" $pair $gap]
+        if {abs($gap - $pair_gap) > 0.5} {
+            violation [format "capture pair %s stands %.2f um apart, planned %.1f +- 0.5" $pair $gap $pair_gap]
         }
         if {$orients ni {{R0 MX} {MY R180}}} {
             violation "capture pair $pair is not mirrored back to back ($orients)"

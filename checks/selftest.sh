@@ -40,7 +40,7 @@ expect floorplan_pads \
     'pad of fault (u_pad_fault.u_cell) is on the south edge, planned west;pad of fault lies alongside the keep-out' \
     CHECK_DEF=$cases/floorplan_bad.def $run checks/floorplan_check.tcl
 expect floorplan_macros \
-    'is not mirrored back to back (R0 R0);has its pins facing south south' \
+    'stands 0.00 um apart, planned 2.0 +- 0.5;is not mirrored back to back (R0 R0);has its pins facing south south' \
     CHECK_DEF=$cases/floorplan_bad.def $run checks/floorplan_check.tcl
 expect floorplan_layers \
     'signal nets above Metal5, first spare_out (TopMetal1);names TopMetal1 as the top signal layer, not Metal5' \

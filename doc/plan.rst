@@ -697,10 +697,11 @@ density is 1.969 / (3.803 - 0.152) = 54%.
 
 The macro pins lie along one long edge of each macro. The eight capture macros form a column against the
 west core edge above the keep-out, in back-to-back pairs, so that every pin edge faces an east-west
-channel. Each channel carries the pins of two macros, about 600 nets at its east mouth, and signals
+channel. The two macros of a pair stand 2 um apart, because their Metal2 ends 0.025 um inside the
+outline and abutting macros break the Metal2 spacing rule. Each channel carries the pins of two macros, about 600 nets at its east mouth, and signals
 have only Metal3 and Metal5 for horizontal wires, so the channels are 170 um wide (run r06 in
 ``runs/`` records how 40 um overflowed in global routing). With four pairs and four channels the
-column is 4 * 237.6 + 4 * 170 = 1,630 um tall above the keep-out, inside the 1,663 um that the core
+column is 4 * 239.6 + 4 * 170 = 1,638 um tall above the keep-out, inside the 1,663 um that the core
 leaves there. A strip of 60 um between the west core edge and the column holds
 the ADC and fault pin registers, and the ADC FIFO write bus crosses the column on Metal5 to the FIFO
 storage beside the feedback unit. The feedback unit and the correlation lanes sit at the east mouths of
@@ -708,7 +709,7 @@ the capture channels.
 
 The four envelope macros and the two coefficient macros form a column against the east core edge, with
 the coefficient pair on top and nearest the core centre. The column is 4 * 118.78 + 2 * 64.36 = 604 um
-of macros plus two channels of 150 um. It sits 250 um below the core's centre line, so that its
+of macros, 6 um of gaps within the pairs and two channels of 150 um. It sits 250 um below the core's centre line, so that its
 channels lie beside capture macros rather than beside capture channels: where the two lined up,
 their wires met in one horizontal band across the core. env_unit, rotator and dpd sit beside it, and the DAC side of ``cnv_if`` sits below it
 near the DAC pads. The two columns leave 1,950 - 60 - 2 * 784 = 322 um between them where they

@@ -105,10 +105,14 @@ proc cell_area {} {
 # spacing is left to the tree builder: a fixed 160 um doubled the insertion delay (4.7 ns
 # against 2.2 ns at the slow corner) and 400 um still added 0.3 ns. The smallest buffers are
 # kept out of the tree, because leaves that they drove into the SRAM channels came out up to
-# 0.3 ns late once routed, where the wires detour round the SRAMs.
+# 0.3 ns late once routed, where the wires detour round the SRAMs. The tree builder copied the
+# gates of groups 0 and 1 even with -no_gate_clones, so the group gates are kept as they are (see
+# check_group_gates).
+set_dont_touch [get_cells -hierarchical *u_group_gate.u_cell]
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+check_group_gates
 
 # Constraints again, now against the built tree
 # Port budgets count from the mean register arrival, which the SDC reads from the tree once
@@ -141,6 +145,7 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 unset_clock_uncertainty -hold $sram_clock_pins
 detailed_placement
 check_placement
+check_group_gates
 puts [format "cts: hold cells %.0f um2, %.2f%% of cell area" [expr {[cell_area] - $area_before_hold}] \
     [expr {100.0 * ([cell_area] - $area_before_hold) / [cell_area]}]]
 

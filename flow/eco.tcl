@@ -143,5 +143,6 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
 check_antennas -report_file $report_dir/antenna.rpt
 global_connect
 
+check_group_gates
 save_stage eco
 report_design_area > $report_dir/area.rpt

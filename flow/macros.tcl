@@ -46,12 +46,16 @@ set east_offset [expr {[info exists ::env(EAST_OFFSET)] ? $::env(EAST_OFFSET) : 
 
 # Place a back-to-back pair, pins facing the channels below and above it
 # The lower SRAM keeps its pins on its south edge, the upper one is mirrored so that its pins
-# face north.
+# face north. The SRAMs' Metal2 ends 0.025 um inside their outline, so abutting pairs broke the
+# Metal2 spacing rule M2.b about 650 times a pair (run r09). A 2 um gap clears every spacing rule
+# of the kit, the 1.8 um between wells at different potentials included.
+set pair_gap 2.0
 proc place_pair {lower upper x y} {
     set height [um [[$lower getMaster] getHeight]]
     place_macro -macro_name [$lower getName] -location [list $x $y] -orientation R0 -exact
-    place_macro -macro_name [$upper getName] -location [list $x [expr {$y + $height}]] -orientation MX -exact
-    return [expr {2 * $height}]
+    place_macro -macro_name [$upper getName] -location [list $x [expr {$y + $height + $::pair_gap}]] \
+        -orientation MX -exact
+    return [expr {2 * $height + $::pair_gap}]
 }
 
 proc snap {value step origin} {

@@ -45,3 +45,17 @@ proc keepout_box {} {
     }
     error "no keep-out blockage in the south-west corner of the core"
 }
+
+# The SDC puts each group clock on its group gate's output, so a copy of a group gate would carry
+# its registers on clk_core under a wrong waveform in the test modes.
+proc check_group_gates {} {
+    set copies {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match {*u_group_gate.u_cell?*} [$inst getName]]} {
+            lappend copies [$inst getName]
+        }
+    }
+    if {[llength $copies]} {
+        error "copies of group clock gates: $copies"
+    }
+}
