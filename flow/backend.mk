@@ -7,7 +7,6 @@
 
 # The router's result depends on its thread count, so every stage here runs on the same number.
 BACKEND_THREADS := 8
-EXTRACT = openroad -no_init -no_splash -exit
 SDC_FILES := $(wildcard constraints/*.sdc)
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEALRING := $(KIT_KLAYOUT)/tech/scripts/sealring.py
@@ -38,19 +37,9 @@ endef
 
 # Timing ECO on the routed database: every mode at both corners on the routed layout's extracted
 # parasitics, then the changed nets routed again
-ROUTE_SPEF := $(BUILD)/route/$(DESIGN)_route.spef
-$(eval $(call content_stamp,extract,flow/extract.tcl))
-
-$(ROUTE_SPEF): $(call stamp,extract) $(call stage_db,route)
-	EXTRACT_DEF=$(BUILD)/route/$(DESIGN)_route.def EXTRACT_SPEF=$@ \
-	    $(TIME) $(BUILD)/route/extract_time.txt $(EXTRACT) flow/extract.tcl \
-	    > $(BUILD)/route/extract.log 2>&1 || (tail -20 $(BUILD)/route/extract.log; exit 1)
-
 $(eval $(call layout_stage,eco,$(SDC_FILES)))
-$(call stage_db,eco): $(call stage_db,route) $(ROUTE_SPEF)
+$(call stage_db,eco): $(call stage_db,route)
 $(call stage_db,eco): export THREADS := $(BACKEND_THREADS)
-$(call stage_db,eco): export ECO_FROM := route
-$(call stage_db,eco): export ECO_SPEF := $(abspath $(ROUTE_SPEF))
 
 # Checks of the routed layout, database, DEF, netlist and GDS
 FINAL := $(BUILD)/final

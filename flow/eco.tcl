@@ -16,13 +16,40 @@ foreach lib $fast_libs {
     read_liberty $lib
 }
 
-load_stage $::env(ECO_FROM)
+load_stage route
+set block [ord::get_db_block]
+set report_dir $::build_dir/eco
+file mkdir $report_dir
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# Parasitics of the routed layout, one model for every corner
-if {![file readable $::env(ECO_SPEF)]} {
-    error "eco: no parasitics $::env(ECO_SPEF)"
+# Parasitics of the routed wires for each corner
+# The kit's rules are nominal, and the sign-off takes the slow corner's capacitance 1.12 times and
+# the fast corner's 0.88 times theirs. Timed without that factor, the read mux of regs met by
+# 0.08 ns here in run r09 and missed by 0.33 ns at sign-off. The port nets end on their pads'
+# pins by overlap, which the extraction reports as opens.
+proc extract_corners {} {
+    extract_parasitics -ext_model_file $::rc_rules -allow_connection_faults
+    set nominal $::report_dir/nominal.spef
+    write_spef $nominal
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set in [open $nominal]
+        set file $::report_dir/$corner.spef
+        set out [open $file w]
+        while {[gets $in line] >= 0} {
+            if {[string match {\*C_UNIT *} $line]} {
+                set line "*C_UNIT $scale PF"
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        foreach mode $::modes {
+            read_spef -corner ${mode}_$corner $file
+        }
+        file delete $file
+    }
+    file delete $nominal
 }
-read_spef -name routed $::env(ECO_SPEF)
 
 # Modes and scenes
 # The modes differ by case analysis on test_mode and scan_en and by their clocks, so a repair for
@@ -36,10 +63,11 @@ foreach mode $modes {
 foreach mode $modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
-    define_scene ${mode}_slow -mode $mode -liberty $slow_libs -spef routed
-    define_scene ${mode}_fast -mode $mode -liberty $fast_libs -spef routed
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
 set_mode func
+extract_corners
 set scenes {}
 foreach mode $modes {
     lappend scenes ${mode}_slow ${mode}_fast
@@ -52,10 +80,6 @@ set_dont_use {
     sg13g2_ebufn_* sg13g2_einvn_*
 }
 set_opt_config -close_reachable 1
-
-set block [ord::get_db_block]
-set report_dir $::build_dir/eco
-file mkdir $report_dir
 
 proc report_scenes {label} {
     foreach scene $::scenes {
@@ -145,4 +169,11 @@ global_connect
 
 check_group_gates
 save_stage eco
+
+# Timing after the ECO, on the new wires
+extract_corners
+report_scenes after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/setup_after.rpt
 report_design_area > $report_dir/area.rpt
