@@ -8,6 +8,7 @@ added to a streamed and sealed GDS.
 import os
 import re
 import sys
+import time
 
 import pya
 
@@ -30,10 +31,12 @@ EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_c
 
 # Layers (GDS layer, datatype)
 ACTIV, GATPOLY = 1, 5
+TRANS, NO_METAL_FILL = (26, 0), (160, 0)
 METALS = [8, 10, 30, 50, 67]
 TOP_METALS = [126, 134]
 FILLER, NOFILL, PIN = 22, 23, 2
 EDGE_SEAL = (39, 0)
+PAD_RING = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")
 WELLS_AND_IMPLANTS = [7, 14, 31, 46]
 
 
@@ -91,11 +94,17 @@ def region_of(top, layer_datatypes):
     return region
 
 
-def layer_obstacles(top, layers, blocks):
+def layer_obstacles(top, layers, blocks, exact=()):
     """Shapes of the layers outside the kit's cells (wires, vias, pins), with the outlines of every
     cell instance that has shapes of its own there, and the given block outlines. Taking a cell's
-    outline for its shapes spares flattening millions of them."""
+    outline for its shapes spares flattening millions of them. Cells named with one of the exact
+    prefixes give their own shapes instead."""
     layout = top.layout()
+    exact_cells = set()
+    for cell in layout.each_cell():
+        if exact and cell.name.startswith(tuple(exact)):
+            exact_cells.add(cell.cell_index())
+            exact_cells.update(cell.called_cells())
     obstacles = pya.Region()
     for layer, datatype in layers:
         index = layout.find_layer(layer, datatype)
@@ -104,31 +113,54 @@ def layer_obstacles(top, layers, blocks):
         shapes = top.begin_shapes_rec(index)
         shapes.unselect_cells("sg13g2_*")
         shapes.unselect_cells("RM_IHPSG13_*")
+        if exact:
+            shapes.select_cells(list(exact_cells))
         obstacles.insert(shapes)
         owners = {cell.name for cell in layout.each_cell()
-                  if cell.name.startswith(("sg13g2_", "RM_IHPSG13_")) and not cell.bbox_per_layer(index).empty()}
+                  if cell.name.startswith(("sg13g2_", "RM_IHPSG13_")) and not cell.name.startswith(tuple(exact))
+                  and not cell.bbox_per_layer(index).empty()}
         obstacles.insert([instance.bbox() for instance in top.each_inst() if instance.cell.name in owners])
     obstacles.insert(blocks)
     obstacles.merged_semantics = False
     return obstacles
 
 
-def grid_units(area_box, unit, step_x, step_y):
-    """Copies of the unit (a list of boxes) on a die-wide grid of the given steps, within area_box."""
-    left = (area_box.left // step_x) * step_x
-    bottom = (area_box.bottom // step_y) * step_y
-    units = []
-    y = bottom
-    while y < area_box.top:
-        x = left
-        while x < area_box.right:
-            units.append([shape.moved(x, y) for shape in unit])
-            x += step_x
-        y += step_y
-    return units
+def place_units(top, region, unit, step):
+    """Copies of the unit (GDS layer and box pairs) on a die-wide grid of the given steps, wherever
+    the unit's outline lies inside the region. Returns the placed boxes of each layer."""
+    layout = top.layout()
+    holder = layout.create_cell("FILL_HOLDER")
+    pattern = layout.create_cell("FILL_UNIT")
+    outline = pya.Box()
+    for layer, box in unit:
+        pattern.shapes(layout.layer(layer, FILLER)).insert(box)
+        outline = outline + box
+    holder.fill_region(region, pattern.cell_index(), outline, pya.Vector(step[0], 0), pya.Vector(0, step[1]),
+                       pya.Point(0, 0), None, pya.Vector(), None)
+    placed = {}
+    for layer, _ in unit:
+        placed[layer] = pya.Region()
+        placed[layer].insert(holder.begin_shapes_rec(layout.layer(layer, FILLER)))
+    holder.prune_cell()
+    return placed
+
+
+def tiles(area_box, size, gap):
+    """Boxes of the given size (x, y) with the given gaps between them on a die-wide grid."""
+    step_x, step_y = size[0] + gap[0], size[1] + gap[1]
+    boxes = []
+    x = (area_box.left // step_x) * step_x
+    while x < area_box.right:
+        y = (area_box.bottom // step_y) * step_y
+        while y < area_box.top:
+            boxes.append(pya.Box(x, y, x + size[0], y + size[1]))
+            y += step_y
+        x += step_x
+    return pya.Region(boxes)
 
 
 def fill(input_file, keepout_file, output):
+    started = time.time()
     layout = pya.Layout()
     layout.read(input_file)
     top = layout.top_cell()
@@ -149,64 +181,57 @@ def fill(input_file, keepout_file, output):
     # ring is no cell of the design and is left out.
     design_cells = [instance for instance in top.each_inst() if instance.cell.name.startswith(("sg13g2_", "RM_IHPSG13_"))]
     outlines = pya.Region([instance.bbox() for instance in design_cells])
-    blocks = pya.Region([instance.bbox() for instance in design_cells
-                         if instance.cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "RM_IHPSG13_"))])
-    pads = pya.Region([instance.bbox() for instance in design_cells
-                       if instance.cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler"))])
+    pads = pya.Region([instance.bbox() for instance in design_cells if instance.cell.name.startswith(PAD_RING)])
+    trans = region_of(top, [TRANS])
+    no_metal_fill = region_of(top, [NO_METAL_FILL])
 
-    jobs = [
-        # Activ squares with a GatPoly bar across each, as the kit's own fill draws them: the bar
-        # ends 0.35 um beyond the square (GFil.j) and 0.9 um from the next bar (GFil.c).
-        ("Activ and GatPoly", [ACTIV, GATPOLY],
-         [pya.Box(um(0.8), um(0.8), um(4.2), um(4.2)), pya.Box(um(0.45), um(1.3), um(4.55), um(3.7))],
-         (um(5.0), um(5.0)), um(1.1), layer_obstacles(top, [(ACTIV, NOFILL), (GATPOLY, NOFILL)], outlines), um(2.0)),
-    ]
-    # Metal squares of 3 um on a 4.2 um pitch, 0.6 um from wires, pins and each other (MFil.c asks
-    # 0.42 um). Metal2 runs north to south and leaves gaps too narrow for the squares, so it gets
-    # bars of 1.6 by 5 um along its wires instead.
-    for metal in METALS:
-        obstacles = layer_obstacles(top, [(metal, 0), (metal, PIN), (metal, NOFILL)], blocks)
-        if metal == 10:
-            jobs.append((f"Metal {metal}", [metal], [pya.Box(0, 0, um(1.6), um(5.0))], (um(2.3), um(5.6)),
-                         um(0.6), obstacles, um(2.0)))
-        else:
-            jobs.append((f"Metal {metal}", [metal], [pya.Box(0, 0, um(3.0), um(3.0))], (um(4.2), um(4.2)),
-                         um(0.6), obstacles, um(2.0)))
-    # TopMetal squares of 5 um, 3.05 um from the ring, straps and pads (TM1Fil.b and c)
+    # Activ squares with a GatPoly bar across each, as the kit's own fill draws them: the bar
+    # ends 0.35 um beyond the square (GFil.j) and 0.9 um from the next bar (GFil.c).
+    # TopMetal squares of 5 um, 3.05 um from the ring, straps and pads (TM1Fil.b and c).
+    jobs = [("Activ and GatPoly",
+             [(ACTIV, pya.Box(um(0.8), um(0.8), um(4.2), um(4.2))), (GATPOLY, pya.Box(um(0.45), um(1.3), um(4.55), um(3.7)))],
+             (um(5.0), um(5.0)), um(1.1), layer_obstacles(top, [(ACTIV, NOFILL), (GATPOLY, NOFILL)], outlines), um(2.0))]
     for metal in TOP_METALS:
-        jobs.append((f"TopMetal {metal}", [metal], [pya.Box(0, 0, um(5.0), um(5.0))], (um(8.05), um(8.05)), um(3.05),
+        jobs.append((f"TopMetal {metal}", [(metal, pya.Box(0, 0, um(5.0), um(5.0)))], (um(8.05), um(8.05)), um(3.05),
                      layer_obstacles(top, [(metal, 0), (metal, PIN), (metal, NOFILL)], pads), um(4.0)))
 
-    for name, layers, unit, step, clearance, obstacles, seal_gap in jobs:
-        area = inside.sized(-seal_gap)
-        units = grid_units(die, unit, *step)
+    # TRANS areas are held off with the largest of the fill rules' margins (TM1Fil.d)
+    for name, unit, step, clearance, obstacles, seal_gap in jobs:
+        obstacles.insert(trans.sized(um(4.9)))
+        obstacles.insert(no_metal_fill)
+        region = inside.sized(-seal_gap - clearance) - obstacles.sized(clearance)
+        placed = place_units(top, region, unit, step)
+        for layer, boxes in placed.items():
+            top.shapes(layout.layer(layer, FILLER)).insert(boxes)
+        print(f"gds: fill {name}: {placed[unit[0][0]].count()} units, {time.time() - started:.0f} s")
 
-        # A unit stays where its outline, grown by the clearance, lies inside the area and touches
-        # no obstacle. Units are then found again by their corner.
-        outline_of = []
-        for shapes in units:
-            box = pya.Box()
-            for shape in shapes:
-                box = box + shape
-            outline_of.append(box)
-        reach = pya.Region()
-        reach.merged_semantics = False
-        for box in outline_of:
-            reach.insert(box.enlarged(clearance, clearance))
-        kept = reach.inside(area)
-        kept.merged_semantics = False
-        kept = kept.not_interacting(obstacles)
-        unit_at = {(box.left - clearance, box.bottom - clearance): index for index, box in enumerate(outline_of)}
+    # Metal1-5 fill is the free area cut into tiles and opened to the 1 um minimum width (MFil.a1).
+    # Tiles of 4.5 um with 0.5 um gaps stay under the 5 um maximum width (MFil.a2) and reach into
+    # the narrow channels between wires, where a fixed grid of squares rarely fits. Free areas over
+    # 10 um across get sparser 3 um tiles instead, so that an empty region such as the keep-out
+    # stays well under the 75% window limit (MFil.k).
+    # Fill keeps 0.5 um from wires, pins and cells (MFil.c asks 0.42). The pad-ring cells leave
+    # Metal2 nearly empty, so on Metal2 the fill goes around their own shapes, not their outlines.
+    dense = tiles(die, (um(4.5), um(4.5)), (um(0.5), um(0.5)))
+    sparse = tiles(die, (um(3.0), um(3.0)), (um(1.2), um(1.2)))
+    half_width = um(0.5)
+    for metal in METALS:
+        exact = PAD_RING if metal == 10 else ()
+        obstacles = layer_obstacles(top, [(metal, 0), (metal, PIN), (metal, NOFILL)], pya.Region() if exact else pads, exact)
+        obstacles.insert(trans.sized(um(1.0)))
+        obstacles.insert(no_metal_fill)
+        free = inside.sized(-um(2.0)) - obstacles.sized(um(0.5))
+        open_area = free.sized(-um(5.0)).sized(um(5.0))
+        narrow = free - open_area.sized(um(0.5))
+        pieces = (narrow & dense).sized(-half_width).sized(half_width) + \
+                 (open_area & sparse).sized(-half_width).sized(half_width)
 
-        targets = [top.shapes(layout.layer(layer, FILLER)) for layer in layers]
-        count = 0
-        for polygon in kept.each():
-            corner = polygon.bbox().p1
-            for target, shape in zip(targets, units[unit_at[(corner.x, corner.y)]]):
-                target.insert(shape)
-                obstacles.insert(shape)
-            count += 1
-        print(f"gds: fill {name}: {count} units")
+        # Opening leaves a few diagonal necks and slots under the width and space rules (MFil.a1
+        # and b), so the pieces that hold them are dropped.
+        faults = pieces.width_check(um(1.0)).polygons(1) + pieces.space_check(um(0.42)).polygons(1)
+        pieces = pieces.not_interacting(faults)
+        top.shapes(layout.layer(metal, FILLER)).insert(pieces)
+        print(f"gds: fill Metal {metal}: {pieces.count()} pieces, {time.time() - started:.0f} s")
 
     # Keep-out: nothing but fill below TopMetal1
     # The wells and implants of the cells in the rows beside it reach up to 0.18 um over their
@@ -244,7 +269,7 @@ def fill(input_file, keepout_file, output):
         print(f"gds: density {name} {100.0 * area / die_area:.1f}%")
 
     layout.write(output)
-    print(f"gds: wrote {output}")
+    print(f"gds: wrote {output}, {time.time() - started:.0f} s")
     return errors
 
 
