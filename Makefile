@@ -36,7 +36,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan scan_swap pads macros pdn place picture clean_layout
+.PHONY: synth floorplan scan_swap pads macros pdn place picture picture-final clean_layout
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -81,6 +81,13 @@ include flow/backend.mk
 
 # Picture of the placed layout
 picture: $(BUILD)/place/$(DESIGN)_place.png
+
+# Routed picture, which doc/images/ptx_route.png is a copy of
+picture-final: $(BUILD)/final/$(DESIGN)_final.png
+
+$(BUILD)/final/$(DESIGN)_final.png: $(FINAL_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(DESIGN)_final.def PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=2.5 openroad -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 $(BUILD)/place/$(DESIGN)_place.png: $(call stage_db,place) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN)_place.def PICTURE_PNG=$@ \

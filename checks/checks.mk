@@ -16,13 +16,22 @@ check-floorplan:
 check-scan:
 	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) checks/scan_check.tcl
 
-# Both corners run even when the first fails.
+# Every mode at both corners, each run even when one before it fails. In shift and capture the
+# converter and SPI registers hang on group clocks, and shift staggers the groups on purpose.
+CLOCK_MODES := func shift capture
 check-clocks:
 	status=0; \
-	CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=slow CHECK_SPEF=$(CHECK_SPEF_SLOW) \
-	    $(CHECK_RUN) checks/clock_check.tcl || status=1; \
-	CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=fast CHECK_SPEF=$(CHECK_SPEF_FAST) \
-	    $(CHECK_RUN) checks/clock_check.tcl || status=1; \
+	for mode in $(CLOCK_MODES); do \
+	    optional=; test $$mode = func || optional="clk_cnv spi_sclk"; \
+	    judge_domain=1; test $$mode = shift && judge_domain=0; \
+	    for corner in slow fast; do \
+	        if test $$corner = slow; then spef=$(CHECK_SPEF_SLOW); else spef=$(CHECK_SPEF_FAST); fi; \
+	        CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	            CHECK_SDC=constraints/ptx_$$mode.sdc CHECK_OPTIONAL_CLOCKS="$$optional" \
+	            CHECK_JUDGE_DOMAIN=$$judge_domain \
+	            $(CHECK_RUN) checks/clock_check.tcl || status=1; \
+	    done; \
+	done; \
 	exit $$status
 
 check-hold:

@@ -43,9 +43,17 @@ if {$spef ne ""} {
     set basis "pre-CTS, ideal clocks without wire parasitics"
     set judged 0
 }
-say "corner $corner, $basis"
+say "corner $corner, [join [setting CHECK_SDC constraints/ptx_func.sdc]], $basis"
 
 # Clock pins of registers and SRAMs, by clock
+# In shift and capture the converter and SPI registers are muxed onto group clocks, so those SDCs
+# define neither clk_cnv nor spi_sclk, and the registers count in their groups.
+set optional_clocks [setting CHECK_OPTIONAL_CLOCKS ""]
+foreach clock $optional_clocks {
+    if {[llength [get_clocks -quiet $clock]] == 0} {
+        set other_clocks [lsearch -all -inline -not -exact $other_clocks $clock]
+    }
+}
 foreach clock [concat clk_core $group_clocks $other_clocks] {
     if {[llength [get_clocks -quiet $clock]] == 0} {
         cannot_run "the SDC defines no clock $clock"
@@ -124,8 +132,15 @@ foreach clock [concat $group_clocks $other_clocks clk_core] {
         dict set spreads $clock [spread_line $clock $values]
     }
 }
-dict set spreads "clk_core domain" [spread_line "core domain" [lsort -real -index 0 [lsort -index 1 -unique $domain]]]
-say "the core domain holds clk_core's own registers and the four group clocks"
+# Shift mode staggers the group clocks by whole pad periods on purpose, so there the core domain is
+# shown but only each group is judged.
+set domain_spread [spread_line "core domain" [lsort -real -index 0 [lsort -index 1 -unique $domain]]]
+if {[setting CHECK_JUDGE_DOMAIN 1]} {
+    dict set spreads "clk_core domain" $domain_spread
+    say "the core domain holds clk_core's own registers and the four group clocks"
+} else {
+    say "the core domain holds the four staggered group clocks and is not judged in this mode"
+}
 
 if {!$judged} {
     say "NOT JUDGED: no clock tree yet ($basis), so the $limit ns limit applies only after clock tree synthesis"
