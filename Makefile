@@ -85,7 +85,7 @@ picture: $(BUILD)/place/$(DESIGN)_place.png
 # Routed picture, which doc/images/ptx_route.png is a copy of
 picture-final: $(BUILD)/final/$(DESIGN)_final.png
 
-$(BUILD)/final/$(DESIGN)_final.png: $(FINAL_GDS) flow/picture.tcl
+$(BUILD)/final/$(DESIGN)_final.png: $(BUILD)/final/$(DESIGN)_final.gds flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(DESIGN)_final.def PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=2.5 openroad -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
