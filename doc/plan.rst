@@ -819,12 +819,24 @@ registers against the model.
      - a 300 us gap before a pulse with the ADC streaming, ADC words carrying their channel
    * - ``+test=interp``
      - L = 1 and L = 64
-   * - ``+test=spi_first``
-     - the first SPI frame after rst_n, rst_n asserted in mid-frame
-   * - ``+test=mbist``
-     - the March test through the registers, results and events
+   * - ``+test=spi_first,mbist``
+     - the first SPI frame after rst_n, rst_n asserted in mid-frame, then the March test through the
+       registers, results and events
    * - ``+test=adc_phases``
      - 25 short pulses, one at each phase of adc_frame against dac_frame, feedback frame 0 and parity
        held to this specification
    * - ``+test=odd_gap``
      - pulses an odd number of frames apart with the IF running on, capture and update direction
+   * - ``+test=shift_power``
+     - test mode at the tester's 10 ns pad clock: the outputs at rest after rst_n, one register write
+       through capture pulses, 4,097 cycles of random scan-in words with each dac_data bit a delayed
+       copy of its scan-in where chains exist, then irq and trigger timing over capture pulses; the
+       shift stretch is the shift-mode power workload
+
+RTL freeze
+==========
+
+The RTL is frozen at commit da5cfd7, the last one that changed ``rtl/``. The routed layout built
+from it meets timing in every mode and corner at sign-off (run r15 in ``runs/``). From here on a
+change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, and
+its commit names that reason.
