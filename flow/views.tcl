@@ -65,7 +65,8 @@ if {[info exists corner_name($view)]} {
     define_scene $view -liberty $libs
     set_propagated_clock [all_clocks]
 
-    extract_parasitics -ext_model_file $rc_rules
+    # The port nets end on their pads' pins by overlap, which the extraction reports as opens.
+    extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
     set spef_file $views_dir/ptx_$corner_name($view).spef
     write_spef $spef_file.raw
     set in [open $spef_file.raw]
