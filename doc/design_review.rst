@@ -110,7 +110,8 @@ or the flow.
        paths.
      - high
      - Two mask nets per capture macro and a few background nets for BIST data and mask, padded once
-       ahead of the fan-out, and SRAM clocks taken slightly early within the skew target.
+       ahead of the fan-out. SRAM clocks taken 0.25 ns early were tried and dropped, because they
+       spread the register clocks 0.95 ns (run r09); the SRAM clock pins stay on their tree leaves.
      - ``make check-hold``
    * - R14
      - Four chains per group within 5% of each other leave each group 24.1 to 25.9% of the flops,

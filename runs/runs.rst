@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Timing is func mode at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty; before the clock tree the
 clocks are ideal and hold is not meaningful. Area is the standard-cell area of the placed design,
-without SRAMs and pads.
+without SRAMs and pads. ``signoff.csv`` holds the main figures of the last recorded sign-off run;
+the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,47 @@ without SRAMs and pads.
      - 
      - 1.193
      - `r10_test_mode_timing.rst`
+   * - r11 ECO stage
+     - 05fc652
+     - timing only
+     - 60,547
+     - +0.080 (worst mode)
+     - 0
+     - +0.073
+     - 0
+     - 0 (router)
+     - 1.193
+     - `r11_eco.rst`
+   * - r13 SRAM gap
+     - 3ad2229
+     - sign-off without decks
+     - 60,547
+     - +0.009 (worst mode)
+     - 0
+     - +0.072
+     - 0
+     - 0 (router)
+     - 1.193
+     - `r13_sram_gap.rst`
+   * - r14 ECO corners
+     - 7a440d7
+     - timing only
+     - 60,547
+     - +0.306 (worst mode)
+     - 0
+     - +0.072
+     - 0
+     - 0 (router)
+     - 1.193
+     - `r14_eco_corners.rst`
+   * - r15 sign-off
+     - 9802a39
+     - sign-off, recorded
+     - 60,547
+     - +0.350 (func, slow; +0.306 capture)
+     - 0
+     - +0.072
+     - 0
+     - 0 (sign-off DRC)
+     - 1.193
+     - `r15_signoff.rst`

@@ -1,0 +1,17 @@
+name,figure,value
+ptx,bench_power_from_ns,3.53384e+06
+ptx,bench_power_to_ns,3.77464e+06
+ptx,bench_update_cycles,14945
+ptx,cell_area_um2,1.19287e+06
+ptx,core_area_um2,4.48084e+06
+ptx,die_area_um2,8.2944e+06
+ptx,excepted_endpoints,23200
+ptx,exceptions,15
+ptx,hold_slack_ns,0.071875
+ptx,max_delays_ns,37.5
+ptx,period_ns,7.5
+ptx,power_mw,71.2736
+ptx,setup_slack_ns,0.306284
+ptx,synth_cells,60375
+ptx,timed_endpoints,80971
+ptx,wire_length_um,5.66323e+06
