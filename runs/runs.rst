@@ -175,3 +175,14 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - 0 (sign-off DRC)
      - 1.193
      - `r15_signoff.rst`
+   * - r16 clean rebuild
+     - 1379d4c
+     - make signoff, clean clone
+     - 60,547
+     - +0.350 (func, slow; +0.306 capture)
+     - 0
+     - +0.072
+     - 0
+     - 0 (sign-off DRC)
+     - 1.193
+     - `r16_clean_signoff.rst`
