@@ -141,3 +141,8 @@ against = "pin"
 [[goal]]
 figure = "bench_update_cycles"
 max = 20000
+
+# Outline at RTL freeze: square core at 52% utilization (2,116.8 um) inside its pad ring, a 2,880 um die
+[[goal]]
+figure = "die_area_um2"
+max = 8294400
