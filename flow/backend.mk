@@ -56,14 +56,17 @@ $(FINAL_GDS): $(call stamp,finish) $(call stage_db,eco)
 	$(call stream_gds,$(FINAL),final)
 
 # Hand-off views of the final layout
-# Liberty and SPEF for each corner (one session a corner), the LEF abstract, and the SDC of each
-# mode against the slow corner's parasitics.
+# Liberty and SPEF for each corner (one session a corner), the LEF abstract, the netlist with and
+# without supply pins, the SDC of each mode against the slow corner's parasitics, and a copy of the
+# final GDS. Each view is then read back in a fresh session of the tool that takes it, and make
+# fails on a view that is missing, empty or not read back cleanly.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
 VIEW_DONE = $(foreach view,$(1),$(VIEWS)/$(view).done)
 
-views: $(call VIEW_DONE,$(VIEW_CORNERS) lef $(VIEW_MODES))
+views: $(call VIEW_DONE,$(VIEW_CORNERS) lef netlist netlist_pg $(VIEW_MODES)) $(VIEWS)/ptx.gds
+	$(call check_views,$(VIEWS))
 
 $(VIEWS)/%.done: $(FINAL_GDS) flow/views.tcl flow/setup.tcl $(SDC_FILES)
 	mkdir -p $(VIEWS)
@@ -72,3 +75,67 @@ $(VIEWS)/%.done: $(FINAL_GDS) flow/views.tcl flow/setup.tcl $(SDC_FILES)
 	touch $@
 
 $(call VIEW_DONE,$(VIEW_MODES)): $(VIEWS)/slow.done
+
+$(VIEWS)/ptx.gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Read-back of the views
+# The LEF, Liberty, netlists, SDC and SPEF are read in the layout tool, the SDC and SPEF against the
+# written netlist, and the GDS in KLayout. Each writes one line of check.txt, and a session that
+# ends without its line fails the check too.
+.PHONY: views-check views-check-selftest
+
+VIEW_CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_CHECK_FILES := ptx.lef $(VIEW_CORNER_NAMES:%=ptx_%.lib) ptx.v ptx_pg.v \
+    $(VIEW_CORNER_NAMES:%=ptx_%.spef) $(VIEW_MODES:%=ptx_%.sdc)
+VIEWS_CHECKED ?= $(VIEWS)
+
+# Argument: folder of the views
+define check_views
+	mkdir -p $(1)/check
+	rm -f $(1)/check/*.txt $(1)/check.txt
+	status=0; \
+	klayout -b -r flow/views_gds_check.py -rd gds=$(1)/ptx.gds -rd final_def=$(FINAL)/$(DESIGN)_final.def \
+	    -rd top=$(TOP) -rd line=$(1)/check/ptx.gds.txt > $(1)/check/ptx.gds.log 2>&1 || status=1; \
+	for file in $(VIEW_CHECK_FILES); do \
+	    VIEWS_DIR=$(abspath $(1)) VIEW_FILE=$$file CHECK_LINE=$(1)/check/$$file.txt \
+	        FINAL_DEF=$(FINAL)/$(DESIGN)_final.def THREADS=$(BACKEND_THREADS) \
+	        $(LAYOUT) flow/views_check.tcl > $(1)/check/$$file.log 2>&1 || status=1; \
+	done; \
+	for file in ptx.gds $(VIEW_CHECK_FILES); do \
+	    cat $(1)/check/$$file.txt 2>/dev/null \
+	        || printf "%-26s %9s  FAIL  no result, see %s\n" $$file - $(1)/check/$$file.log; \
+	done > $(1)/check.txt; \
+	cat $(1)/check.txt; \
+	test $$status = 0 && ! grep -qv '  pass  ' $(1)/check.txt
+endef
+
+views-check:
+	$(call check_views,$(VIEWS_CHECKED))
+
+# Bad views: an SDC that names a missing port, the slow SPEF cut in half and an empty typical
+# Liberty, beside links to the real views, which must still pass
+VIEWS_SELFTEST := $(VIEWS)/selftest
+
+views-check-selftest: $(call VIEW_DONE,$(VIEW_CORNERS) lef netlist netlist_pg $(VIEW_MODES)) \
+    $(VIEWS)/ptx.gds tests/cases/views_bad_func.sdc
+	rm -rf $(VIEWS_SELFTEST)
+	mkdir -p $(VIEWS_SELFTEST)
+	for file in ptx.gds ptx_ports.txt $(VIEW_CHECK_FILES); do \
+	    ln -s $(abspath $(VIEWS))/$$file $(VIEWS_SELFTEST)/$$file; \
+	done
+	rm $(VIEWS_SELFTEST)/ptx_func.sdc $(VIEWS_SELFTEST)/ptx_slow_1p08V_125C.spef \
+	    $(VIEWS_SELFTEST)/ptx_typ_1p20V_25C.lib
+	cp tests/cases/views_bad_func.sdc $(VIEWS_SELFTEST)/ptx_func.sdc
+	lines=$$(wc -l < $(VIEWS)/ptx_slow_1p08V_125C.spef); \
+	    head -n $$((lines / 2)) $(VIEWS)/ptx_slow_1p08V_125C.spef > $(VIEWS_SELFTEST)/ptx_slow_1p08V_125C.spef
+	touch $(VIEWS_SELFTEST)/ptx_typ_1p20V_25C.lib
+	! $(MAKE) --no-print-directory views-check VIEWS_CHECKED=$(VIEWS_SELFTEST) \
+	    > $(VIEWS_SELFTEST)/check.log 2>&1
+	cat $(VIEWS_SELFTEST)/check.txt
+	grep -q "^ptx_func.sdc .*  FAIL  .*port 'spi_clk' not found" $(VIEWS_SELFTEST)/check.txt
+	grep -q "^ptx_slow_1p08V_125C.spef .*  FAIL  " $(VIEWS_SELFTEST)/check.txt
+	grep -q "^ptx_typ_1p20V_25C.lib .*  FAIL  empty" $(VIEWS_SELFTEST)/check.txt
+	test $$(grep -c '  pass  ' $(VIEWS_SELFTEST)/check.txt) = 10
+	@echo "views-check-selftest: the three bad views failed and the other ten passed"

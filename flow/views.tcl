@@ -1,4 +1,5 @@
-# Hand-off views of the final layout: Liberty and SPEF of one corner, LEF, or the SDC of one mode
+# Hand-off views of the final layout: Liberty and SPEF of one corner, LEF, netlist, or the SDC of
+# one mode
 
 source [file dirname [info script]]/setup.tcl
 
@@ -88,6 +89,20 @@ if {[info exists corner_name($view)]} {
     report_worst_slack -min -digits 3
 } elseif {$view eq "lef"} {
     write_abstract_lef $views_dir/ptx.lef
+} elseif {$view eq "netlist"} {
+    # Netlist without supply pins, for timing and simulation, and the port list that the views
+    # are checked against
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_Corner sg13g2_Filler*} \
+        $views_dir/ptx.v
+    set out [open $views_dir/ptx_ports.txt w]
+    foreach port [[ord::get_db_block] getBTerms] {
+        puts $out "[$port getName] [string tolower [$port getIoType]] [string tolower [$port getSigType]]"
+    }
+    close $out
+} elseif {$view eq "netlist_pg"} {
+    # The pad ring's corners and fillers stay in the netlist with supply pins, since they hold
+    # substrate ties on the supply nets. The core's fill cells hold no devices.
+    write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views_dir/ptx_pg.v
 } else {
     # SDC of one mode, with the port budgets taken from this layout's clock arrivals
     read_spef $views_dir/ptx_$corner_name(slow).spef
