@@ -93,6 +93,16 @@ $(BUILD)/place/$(DESIGN)_place.png: $(call stage_db,place) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN)_place.def PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=2.5 openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
+# Pinout and keep-out of the final layout, generated into the documents
+# It reads the database that make finish leaves, and has no rule to rebuild it.
+.PHONY: pinout
+
+pinout: $(BUILD)/final/$(DESIGN)_final.odb flow/pinout.tcl
+	mkdir -p $(BUILD)/pinout
+	PINOUT_RST=doc/pinout.rst THREADS=1 $(LAYOUT) flow/pinout.tcl > $(BUILD)/pinout/pinout.log 2>&1 \
+	    || (tail -20 $(BUILD)/pinout/pinout.log; exit 1)
+	tail -1 $(BUILD)/pinout/pinout.log
+
 clean_layout:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES))
 

@@ -529,9 +529,10 @@ group receives each capture pulse while the phase counter stays at 0 for the nex
 term !test_mode holds them open and all four run at clk_core. The tester changes test_mode and scan_en
 only while clk_core is stopped low, at least one shift period (40 ns) before the next pad edge.
 
-The converter clock roots are two clock muxes, ``clk_cnv_adc = test_mode ? clk_group0 : clk_cnv`` and
-``clk_cnv_dac = test_mode ? clk_group2 : clk_cnv``, and the SPI root is
-``clk_spi = test_mode ? clk_group2 : spi_sclk``. In func both converter roots are clk_cnv, so the DAC
+The converter clock roots are two clock muxes, ``clk_cnv_adc = test_mode ? clk_group3 : clk_cnv`` and
+``clk_cnv_dac = test_mode ? clk_group1 : clk_cnv``, and the SPI root is
+``clk_spi = test_mode ? clk_group3 : spi_sclk``. Each root takes the group of the units that it
+clocks (section Scan). In func both converter roots are clk_cnv, so the DAC
 side's running flag and the fault register reach the other side flop to flop. Units that idle between
 pulses have their own clock gate with the test enable on scan_en.
 
