@@ -1,17 +1,21 @@
 # Layout checks of the placed or routed design, and their bad-input cases
 #
 # A routed design is checked with CHECK_DEF=<routed DEF>, and its clocks with the extracted
-# parasitics of each corner in CHECK_SPEF_SLOW and CHECK_SPEF_FAST.
+# parasitics of each corner in CHECK_SPEF_SLOW and CHECK_SPEF_FAST. The floorplan check also reads
+# the floorplan's and the placed DEF for their utilization.
 
 CHECK_RUN ?= openroad -no_init -no_splash -exit
 CHECK_DEF ?= $(BUILD)/place/$(DESIGN)_place.def
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN)_floorplan.def
+CHECK_PLACE_DEF ?= $(BUILD)/place/$(DESIGN)_place.def
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
 
 .PHONY: check-floorplan check-scan check-clocks check-hold check-selftest
 
 check-floorplan:
-	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) checks/floorplan_check.tcl
+	CHECK_DEF=$(CHECK_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_PLACE_DEF=$(CHECK_PLACE_DEF) \
+	    $(CHECK_RUN) checks/floorplan_check.tcl
 
 check-scan:
 	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) checks/scan_check.tcl

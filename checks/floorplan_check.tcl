@@ -1,4 +1,4 @@
-# Floorplan, pad ring, SRAM placement and routing layers of a placed or routed DEF
+# Floorplan, utilization, pad ring, SRAM placement and routing layers of a placed or routed DEF
 
 set check_name floorplan_check
 source [file join [file dirname [info script]] common.tcl]
@@ -19,6 +19,7 @@ set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
+set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
 say [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
     $die_width $die_height $core_width $core_height $core_x0 $core_y0]
 
@@ -31,8 +32,6 @@ if {abs($core_width - $core_height) > $square_tolerance} {
 }
 
 # Instances by kind
-set cell_area 0.0
-set macro_area 0.0
 set macros {}
 set pads {}
 set unplaced 0
@@ -43,31 +42,13 @@ foreach inst [$block getInsts] {
         incr unplaced
     }
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [master_area $master]}]
         lappend macros $inst
     } elseif {$type in {PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER}} {
         lappend pads $inst
-    } elseif {[string match CORE* $type] && ![is_filler $master]} {
-        set cell_area [expr {$cell_area + [master_area $master]}]
     }
-}
-if {$cell_area == 0.0} {
-    cannot_run "no standard cells in $def_file"
 }
 if {$unplaced > 0} {
     violation "$unplaced instances are not placed"
-}
-
-# Utilization
-# Standard cells and SRAMs over the whole core, keep-out included
-set target [setting UTILIZATION_TARGET 52.0]
-set tolerance [setting UTILIZATION_TOLERANCE 3.0]
-set core_area [expr {$core_width * $core_height}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-say [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), target %.1f +- %.1f" \
-    $utilization $cell_area $macro_area $core_area $target $tolerance]
-if {abs($utilization - $target) > $tolerance} {
-    violation [format "utilization %.1f%% is outside %.1f +- %.1f" $utilization $target $tolerance]
 }
 
 # Keep-out square at the south-west corner of the core
@@ -305,6 +286,94 @@ foreach entry $named {
 }
 say "top signal layer named in the settings: [lsort -unique [lmap entry $named {join $entry :}]]"
 
+# Utilization at the floorplan, after placement and after routing
+# Standard cells and SRAMs over the whole core, keep-out included. The target is set on the
+# synthesized netlist with each plain flop counted at the size of its scan flop, as the floorplan
+# sizes the core, so the floorplan's DEF is the one judged.
+proc read_stage_def {name default} {
+    set path [input_file $name $default]
+    set lefs [list $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+        $::kit/sg13g2_io/lef/sg13g2_io.lef]
+    foreach ram $::srams {
+        lappend lefs $::kit/sg13g2_sram/lef/$ram.lef
+    }
+    set db [odb::dbDatabase_create]
+    foreach lef $lefs {
+        odb::read_lef $db $lef
+    }
+    if {[catch {odb::read_def [$db getTech] $path} chip] || $chip eq "NULL"} {
+        cannot_run "$name: DEF $path not read"
+    }
+    set stage_block [$chip getBlock]
+    if {[llength [$stage_block getRows]] == 0} {
+        cannot_run "$name: no rows in $path, so no core area"
+    }
+    say "read $path ([llength [$stage_block getInsts]] instances) for $name"
+    return [list $path $stage_block]
+}
+
+proc utilization {label path stage_block plain_flops_at_scan_size} {
+    set cell_area 0.0
+    set macro_area 0.0
+    set scan_area [master_area [[ord::get_db] findMaster sg13g2_sdfrbpq_1]]
+    foreach inst [$stage_block getInsts] {
+        set master [$inst getMaster]
+        set area [master_area $master]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[string match CORE* [$master getType]] && ![is_filler $master]} {
+            if {$plain_flops_at_scan_size && [string match sg13g2_dfrbpq_* [$master getName]]} {
+                set area [expr {max($area, $scan_area)}]
+            }
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    if {$cell_area == 0.0} {
+        cannot_run "no standard cells in $path"
+    }
+    set core [box_um [$stage_block getCoreArea]]
+    if {$core ne $::core_box} {
+        violation [format "%s core of %s is (%s), CHECK_DEF's is (%s)" $label $path \
+            [join [lmap value $core {format %.2f $value}] {, }] \
+            [join [lmap value $::core_box {format %.2f $value}] {, }]]
+    }
+    lassign $core x0 y0 x1 y1
+    set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set figure [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    say [format "%s utilization %.2f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
+        $label $figure $cell_area $macro_area $core_area]
+    return $figure
+}
+
+# The floorplan rounds the core height up to whole rows and the width up to whole sites, so its
+# figure lies below the target by at most the share of one row on the height and one row and a
+# site on the width, about 0.2 points on a 2,100 um core.
+lassign [read_stage_def CHECK_FLOORPLAN_DEF build/ptx/floorplan/ptx_floorplan.def] floorplan_def floorplan_block
+set floorplan_figure [utilization floorplan $floorplan_def $floorplan_block 1]
+set site [[lindex [$floorplan_block getRows] 0] getSite]
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+lassign [box_um [$floorplan_block getCoreArea]] x0 y0 x1 y1
+set target [setting UTILIZATION_TARGET 52.0]
+set tolerance [setting UTILIZATION_TOLERANCE \
+    [expr {$target * (2 * $row_height + $site_width) / sqrt(($x1 - $x0) * ($y1 - $y0))}]]
+say [format "floorplan utilization target %.1f +- %.2f (rows %.2f um, sites %.2f um)" \
+    $target $tolerance $row_height $site_width]
+if {abs($floorplan_figure - $target) > $tolerance} {
+    violation [format "floorplan utilization %.2f%% is outside %.1f +- %.2f" $floorplan_figure $target $tolerance]
+}
+
+# The placed and routed figures add the scan chains, buffers, clock trees, hold buffers and the
+# ECO's sizing to the netlist that the target is set on, so they are reported but not judged.
+if {$routed} {
+    lassign [read_stage_def CHECK_PLACE_DEF build/ptx/place/ptx_place.def] place_def place_block
+    utilization placed $place_def $place_block 0
+    utilization routed $def_file $block 0
+} else {
+    utilization placed $def_file $block 0
+    say "routed utilization: not routed yet"
+}
+
 # Pad sides
 proc planned_side {port} {
     switch -regexp -- $port {
@@ -462,7 +531,6 @@ if {[llength $macros] != 14 || [dict size $cap] != 8 || [dict size $east] != 6} 
     violation "[llength $macros] SRAMs ([dict size $cap] capture, [dict size $east] envelope and coefficient), 14 planned (8 and 6)"
 }
 
-set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
 foreach inst $macros {
     set box [box_um [$inst getBBox]]
     if {![covers $core_box $box]} {

@@ -35,16 +35,24 @@ expect() {
 
 expect floorplan_keepout \
     'overlap the keep-out;no placement blockage covers the keep-out;Metal1 shapes in the keep-out;Metal2 shapes in the keep-out' \
-    CHECK_DEF=$cases/floorplan_bad.def $run checks/floorplan_check.tcl
+    CHECK_DEF=$cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=$cases/floorplan_bad.def CHECK_PLACE_DEF=$cases/floorplan_bad.def \
+    $run checks/floorplan_check.tcl
 expect floorplan_pads \
     'pad of fault (u_pad_fault.u_cell) is on the south edge, planned west;pad of fault lies alongside the keep-out' \
-    CHECK_DEF=$cases/floorplan_bad.def $run checks/floorplan_check.tcl
+    CHECK_DEF=$cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=$cases/floorplan_bad.def CHECK_PLACE_DEF=$cases/floorplan_bad.def \
+    $run checks/floorplan_check.tcl
 expect floorplan_macros \
     'stands 0.00 um apart, planned 2.0 +- 0.5;is not mirrored back to back (R0 R0);has its pins facing south south' \
-    CHECK_DEF=$cases/floorplan_bad.def $run checks/floorplan_check.tcl
+    CHECK_DEF=$cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=$cases/floorplan_bad.def CHECK_PLACE_DEF=$cases/floorplan_bad.def \
+    $run checks/floorplan_check.tcl
 expect floorplan_layers \
     'signal nets above Metal5, first spare_out (TopMetal1);names TopMetal1 as the top signal layer, not Metal5' \
-    CHECK_DEF=$cases/floorplan_bad.def FLOW_SETTINGS=$cases/floorplan_bad_settings.tcl $run checks/floorplan_check.tcl
+    CHECK_DEF=$cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=$cases/floorplan_bad.def CHECK_PLACE_DEF=$cases/floorplan_bad.def \
+    FLOW_SETTINGS=$cases/floorplan_bad_settings.tcl $run checks/floorplan_check.tcl
+expect floorplan_utilization \
+    'floorplan utilization 66.46% is outside 52.0 +- 5.52;floorplan core of tests/cases/floorplan_bad_core.def is (60.00, 60.48, 135.84, 136.08)' \
+    CHECK_DEF=$cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=$cases/floorplan_bad_core.def CHECK_PLACE_DEF=$cases/floorplan_bad.def \
+    $run checks/floorplan_check.tcl
 expect floorplan_no_def \
     'CANNOT RUN CHECK_DEF: no readable file' \
     CHECK_DEF=$cases/missing.def $run checks/floorplan_check.tcl
