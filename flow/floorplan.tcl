@@ -30,15 +30,11 @@ foreach inst [$block getInsts] {
 }
 
 # Square core at 52% utilization
-# The height is rounded up to whole rows and the width up to whole sites, so the core is square
-# within one site. It exceeds the exact side by at most 3.78 um in height and 4.26 um in width,
-# which costs at most 0.2 points of utilization on a 2,100 um core.
+# The side is a whole number of 30.24 um steps, which is both a multiple of the site width
+# (0.48 um) and of the row height (3.78 um).
 set utilization 0.52
-set row_height 3.78
-set site_width 0.48
-set exact_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_height [expr {ceil($exact_side / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height / $site_width - 1e-6) * $site_width}]
+set core_step 30.24
+set core_side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization) / $core_step) * $core_step}]
 
 # Die from the pad ring
 # The longest edge sets the die: its pads, two corners, and the spacing kept at each end for the
@@ -50,19 +46,18 @@ foreach edge {north east south west} {
 }
 set ring_depth [expr {$edge_spacing + $pad_depth}]
 set die_from_pads [expr {$most_pads * $pad_width + 2 * $ring_depth}]
-set die_from_core [expr {max($core_width, $core_height) + 2 * ($ring_depth + 60.0)}]
+set die_from_core [expr {$core_side + 2 * ($ring_depth + 60.0)}]
 set die_side [expr {ceil(max($die_from_pads, $die_from_core) / 10.0) * 10.0}]
 
 # Core centred, its corner on the site grid
-set core_x [expr {round(($die_side - $core_width) / 2.0 / $site_width) * $site_width}]
-set core_y [expr {round(($die_side - $core_height) / 2.0 / $row_height) * $row_height}]
+set core_x [expr {round(($die_side - $core_side) / 2.0 / 0.48) * 0.48}]
+set core_y [expr {round(($die_side - $core_side) / 2.0 / 3.78) * 3.78}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_side $die_side] \
-    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+    -core_area [list $core_x $core_y [expr {$core_x + $core_side}] [expr {$core_y + $core_side}]]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%, die %.0f um square" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_side]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f um square, die %.0f um square" \
+    $cell_area $macro_area $core_side $die_side]
 
 # Routing tracks
 # The stock offsets miss the cells' pin grid, so every signal layer gets the same grid.
@@ -79,12 +74,15 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set core [$block getCoreArea]
 set core_llx [expr {[$core xMin] / double($dbu)}]
 set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set row_height 3.78
 set keepout_side [expr {ceil($core_width / 5.0 / $row_height) * $row_height}]
 set keepout [list $core_llx $core_lly \
     [expr {$core_llx + $keepout_side}] [expr {$core_lly + $keepout_side}]]
 
 # The shortened rows start at the first site boundary east of the keep-out. The row that sits on
 # the keep-out is shortened too, because its lower rail would run half inside it.
+set site_width 0.48
 set keepout_top [expr {round(($core_lly + $keepout_side) * $dbu)}]
 set keepout_right [expr {round(($core_llx + ceil($keepout_side / $site_width) * $site_width) * $dbu)}]
 foreach row [$block getRows] {
