@@ -345,22 +345,29 @@ proc utilization {label path stage_block plain_flops_at_scan_size} {
     return $figure
 }
 
-# The floorplan rounds the core height up to whole rows and the width up to whole sites, so its
-# figure lies below the target by at most the share of one row on the height and one row and a
-# site on the width, about 0.2 points on a 2,100 um core.
+# The floorplan rounds the core side up to a whole step that is a multiple of both the site width
+# and the row height (30.24 um), so its figure lies at or below the target and above what the same
+# cells give on a core one step wider, about 1.5 points lower on a 2,100 um core.
 lassign [read_stage_def CHECK_FLOORPLAN_DEF build/ptx/floorplan/ptx_floorplan.def] floorplan_def floorplan_block
 set floorplan_figure [utilization floorplan $floorplan_def $floorplan_block 1]
 set site [[lindex [$floorplan_block getRows] 0] getSite]
-set row_height [um [$site getHeight]]
-set site_width [um [$site getWidth]]
+proc gcd {a b} {
+    while {$b != 0} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set core_step [um [expr {$site_dbu / [gcd $site_dbu $row_dbu] * $row_dbu}]]
 lassign [box_um [$floorplan_block getCoreArea]] x0 y0 x1 y1
+set side [expr {sqrt(($x1 - $x0) * ($y1 - $y0))}]
 set target [setting UTILIZATION_TARGET 52.0]
-set tolerance [setting UTILIZATION_TOLERANCE \
-    [expr {$target * (2 * $row_height + $site_width) / sqrt(($x1 - $x0) * ($y1 - $y0))}]]
-say [format "floorplan utilization target %.1f +- %.2f (rows %.2f um, sites %.2f um)" \
-    $target $tolerance $row_height $site_width]
-if {abs($floorplan_figure - $target) > $tolerance} {
-    violation [format "floorplan utilization %.2f%% is outside %.1f +- %.2f" $floorplan_figure $target $tolerance]
+set lowest [setting UTILIZATION_LOWEST [expr {$target * pow(($side - $core_step) / $side, 2)}]]
+say [format "floorplan utilization target %.1f, at least %.2f after rounding to %.2f um steps" \
+    $target $lowest $core_step]
+if {$floorplan_figure > $target + 0.005 || $floorplan_figure < $lowest} {
+    violation [format "floorplan utilization %.2f%% is outside %.2f to %.1f" $floorplan_figure $lowest $target]
 }
 
 # The placed and routed figures add the scan chains, buffers, clock trees, hold buffers and the

@@ -50,7 +50,7 @@ expect floorplan_layers \
     CHECK_DEF=$cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=$cases/floorplan_bad.def CHECK_PLACE_DEF=$cases/floorplan_bad.def \
     FLOW_SETTINGS=$cases/floorplan_bad_settings.tcl $run checks/floorplan_check.tcl
 expect floorplan_utilization \
-    'floorplan utilization 66.46% is outside 52.0 +- 5.52;floorplan core of tests/cases/floorplan_bad_core.def is (60.00, 60.48, 135.84, 136.08)' \
+    'floorplan utilization 66.46% is outside 18.76 to 52.0;floorplan core of tests/cases/floorplan_bad_core.def is (60.00, 60.48, 135.84, 136.08)' \
     CHECK_DEF=$cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=$cases/floorplan_bad_core.def CHECK_PLACE_DEF=$cases/floorplan_bad.def \
     $run checks/floorplan_check.tcl
 expect floorplan_no_def \
