@@ -19,7 +19,7 @@ The three figures of the r15 layout, as ``make check-floorplan`` now reports the
     routed utilization 53.83% (cells 1192874 um2, SRAMs 1219145 um2, core 4480842 um2)
 
 One step on a 2,117 um side moves the figure by 1.5 points, not the half point we had assumed, so
-we tried a finer step first (commit d8672ed on a side branch): the height rounded up to whole rows
+we tried a finer step first (commit d8672ed, reverted in the next commit): the height rounded up to whole rows
 and the width to whole sites, square to within one site, which puts the figure within 0.2 points
 of the target. The whole flow was run from synthesis on that floorplan and stopped at global route:
 

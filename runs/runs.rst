@@ -187,7 +187,7 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - 1.193
      - `r16_clean_signoff.rst`
    * - r19 utilization
-     - d8672ed (side branch)
+     - d8672ed
      - global route (stopped on overflow)
      - 60,547
      - +0.002 (at global route)
@@ -195,5 +195,5 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - +0.074 (at global route)
      - 26 gcell edges
      - (no route)
-     - 1.159 (placed)
+     - 1.138 (placed)
      - `r19_utilization.rst`
