@@ -8,7 +8,8 @@ CHECK_DEF ?= $(BUILD)/place/$(DESIGN)_place.def
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
 
-.PHONY: check-floorplan check-scan check-clocks check-hold check-selftest
+.PHONY: check-floorplan check-scan check-clocks check-hold check-selftest report-exceptions \
+    report-exceptions-selftest
 
 check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) checks/floorplan_check.tcl
@@ -39,6 +40,28 @@ check-hold:
 
 check-selftest:
 	bash checks/selftest.sh
+
+# Endpoints of every timing exception in each sign-off mode, on the final netlist
+EXCEPTION_NETLIST ?= $(BUILD)/final/$(DESIGN)_final.v
+EXCEPTION_DIR ?= $(BUILD)/exceptions
+EXCEPTION_CONFIG ?= signoff/ptx.toml
+
+report-exceptions:
+	EXCEPTION_NETLIST=$(EXCEPTION_NETLIST) EXCEPTION_DIR=$(EXCEPTION_DIR) EXCEPTION_CONFIG=$(EXCEPTION_CONFIG) \
+	    EXCEPTION_THREADS=$(THREADS) tclsh checks/exception_table.tcl
+
+# An exception that matches nothing, one that cannot be counted and one that no mode reads
+report-exceptions-selftest:
+	mkdir -p $(EXCEPTION_DIR)/selftest
+	! EXCEPTION_NETLIST=$(EXCEPTION_NETLIST) EXCEPTION_DIR=$(EXCEPTION_DIR)/selftest \
+	    EXCEPTION_CONFIG=tests/cases/exceptions_bad.toml EXCEPTION_THREADS=$(THREADS) \
+	    tclsh checks/exception_table.tcl > $(EXCEPTION_DIR)/selftest/table.log 2>&1
+	grep -F 'FAIL tests/cases/exceptions_bad.sdc:4 set_false_path matches no endpoint in func' \
+	    $(EXCEPTION_DIR)/selftest/table.log
+	grep -F 'FAIL tests/cases/exceptions_bad.sdc:7 set_multicycle_path cannot be counted: only' \
+	    $(EXCEPTION_DIR)/selftest/table.log
+	grep -F 'FAIL tests/cases/exceptions_bad.sdc:11 is read in no mode' $(EXCEPTION_DIR)/selftest/table.log
+	@echo "report-exceptions-selftest: the bad constraints failed as expected (log $(EXCEPTION_DIR)/selftest/table.log)"
 
 # Scan simulation of the stitched netlist of CHECK_DEF
 #
