@@ -86,12 +86,12 @@ $(SCAN_SIM_DIR)/ptx_scan.v: $(CHECK_DEF) checks/scan_netlist.tcl checks/common.t
 $(SCAN_SIM_DIR)/kit/kit_models.f: tb/kit_models.sh tb/models/sg13g2_slgcp_1.v
 	sh tb/kit_models.sh $(abspath $(SCAN_SIM_DIR))/kit
 
-# Build and run against a netlist: $(1) netlist, $(2) work folder
+# Build and run against a netlist: $(1) netlist, $(2) work folder, $(3) more plusargs
 define scan_sim_build
 	mkdir -p $(2)
 	$(TIME) $(2)/build_time.txt $(SCAN_SIM_BUILD) -Mdir $(2)/obj -f $(SCAN_SIM_DIR)/kit/kit_models.f \
 	    $(1) tb/ptx_scan_tb.sv > $(2)/build.log 2>&1 || (tail -20 $(2)/build.log; exit 1)
-	$(TIME) $(2)/run_time.txt $(2)/obj/ptx_scan_sim $(SCAN_SIM_RUN) > $(2)/run.log 2>&1; \
+	$(TIME) $(2)/run_time.txt $(2)/obj/ptx_scan_sim $(SCAN_SIM_RUN) $(3) > $(2)/run.log 2>&1; \
 	    echo $$? > $(2)/run_status.txt
 endef
 
@@ -102,8 +102,8 @@ scan-sim: $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/kit/kit_models.f tb/ptx_sca
 	test "$$(cat $(SCAN_SIM_DIR)/sim/run_status.txt)" = 0
 	grep -qE '^[0-9]+ passed, 0 failed$$' $(SCAN_SIM_DIR)/sim/run.log
 
-# A netlist with two chain flops swapped, one SCD pin tied low and one SRAM enabled in shift
-# must fail the simulation on all three.
+# A netlist with two chain flops swapped, one SCD pin tied low and one SRAM enabled in shift,
+# run with a reset while the pad clock runs, must fail the simulation on all four.
 SCAN_SELFTEST_DIR = $(SCAN_SIM_DIR)/selftest
 
 scan-sim-selftest: $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/kit/kit_models.f tb/ptx_scan_tb.sv \
@@ -111,10 +111,11 @@ scan-sim-selftest: $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/kit/kit_models.f t
 	mkdir -p $(SCAN_SELFTEST_DIR)
 	python3 tests/cases/scan_sim_break.py $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/chain_map.txt \
 	    $(SCAN_SELFTEST_DIR)/ptx_scan_bad.v --swap-chain 0 --tie-chain 9 --tie-position 300
-	$(call scan_sim_build,$(SCAN_SELFTEST_DIR)/ptx_scan_bad.v,$(SCAN_SELFTEST_DIR))
+	$(call scan_sim_build,$(SCAN_SELFTEST_DIR)/ptx_scan_bad.v,$(SCAN_SELFTEST_DIR),+reset_while_clocked)
 	grep -E '^FAIL|passed, .* failed' $(SCAN_SELFTEST_DIR)/run.log
 	test "$$(cat $(SCAN_SELFTEST_DIR)/run_status.txt)" != 0
 	grep -q '^FAIL chain 0 order' $(SCAN_SELFTEST_DIR)/run.log
 	grep -q '^FAIL chain 9 flush' $(SCAN_SELFTEST_DIR)/run.log
 	grep -q '^FAIL SRAM A_MEN' $(SCAN_SELFTEST_DIR)/run.log
+	grep -q '^FAIL rst_n moved only while clk_core was stopped' $(SCAN_SELFTEST_DIR)/run.log
 	@echo "scan-sim-selftest: the bad netlist failed as expected (log $(SCAN_SELFTEST_DIR)/run.log)"

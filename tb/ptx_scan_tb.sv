@@ -206,6 +206,40 @@ module ptx_scan_tb;
         end
     end
 
+    // rst_n against the pad clock
+    // In test mode rst_n reaches the registers without a synchronizer, and its hold checks are
+    // waived on the rule that it moves only while clk_core is stopped. Stopped means that no
+    // clk_core edge, rising or falling, lies less than one pad period before or after the rst_n edge.
+    realtime last_pad_edge = -1.0;
+    realtime last_reset_edge = -1.0;
+    int      reset_edges = 0;
+    int      reset_errors = 0;
+    string   reset_first_error = "";
+
+    function automatic void reset_error(string problem);
+        if (reset_errors == 0) begin
+            reset_first_error = problem;
+        end
+        reset_errors++;
+    endfunction
+
+    always @(posedge clk_core or negedge clk_core) begin
+        if (last_reset_edge >= 0.0 && $realtime - last_reset_edge < PAD_PERIOD) begin
+            reset_error($sformatf("clk_core edge at %0.1f ns, %0.1f ns after rst_n moved", $realtime,
+                $realtime - last_reset_edge));
+        end
+        last_pad_edge = $realtime;
+    end
+
+    always @(posedge rst_n or negedge rst_n) begin
+        reset_edges++;
+        if (last_pad_edge >= 0.0 && $realtime - last_pad_edge < PAD_PERIOD) begin
+            reset_error($sformatf("rst_n moved at %0.1f ns, %0.1f ns after a clk_core edge", $realtime,
+                $realtime - last_pad_edge));
+        end
+        last_reset_edge = $realtime;
+    end
+
     // Flush
     // The patterns run through every chain twice over its length, and every bit that has
     // crossed a whole chain is compared at its dac_data pin.
@@ -361,12 +395,24 @@ module ptx_scan_tb;
         rst_n = 1'b1;
         #(PAD_PERIOD * 2);
 
+        // The self-test's bad input: a second reset while the pad clock runs
+        if ($test$plusargs("reset_while_clocked")) begin
+            rst_n = 1'b0;
+            repeat (2) pad_pulse();
+            rst_n = 1'b1;
+            repeat (2) pad_pulse();
+            #(PAD_PERIOD * 2);
+        end
+
         flush();
         #(PAD_PERIOD * 2);
         capture();
 
         check(sram_samples > 0 && sram_errors == 0, $sformatf("SRAM A_MEN and A_BIST_EN low while scan_en is high: %0d samples of %0d macros, %0d high%s",
             sram_samples, SRAM_COUNT, sram_errors, sram_errors == 0 ? "" : $sformatf(", first %s", sram_first_error)));
+
+        check(reset_edges > 0 && reset_errors == 0, $sformatf("rst_n moved only while clk_core was stopped: %0d edges, %0d within one pad period of a clk_core edge%s",
+            reset_edges, reset_errors, reset_errors == 0 ? "" : $sformatf(", first: %s", reset_first_error)));
 
         $display("NOTE the captured values are not compared with a golden model, only that every group captured");
         $display("%0d passed, %0d failed", passed, failed);
