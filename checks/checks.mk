@@ -119,3 +119,20 @@ scan-sim-selftest: $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/kit/kit_models.f t
 	grep -q '^FAIL SRAM A_MEN' $(SCAN_SELFTEST_DIR)/run.log
 	grep -q '^FAIL rst_n moved only while clk_core was stopped' $(SCAN_SELFTEST_DIR)/run.log
 	@echo "scan-sim-selftest: the bad netlist failed as expected (log $(SCAN_SELFTEST_DIR)/run.log)"
+
+# The functional testbench's reset rules, on a bench of their own that breaks each rule once
+RESET_RULES_DIR = $(BUILD)/reset_rules_selftest
+
+.PHONY: reset-rules-selftest
+
+reset-rules-selftest: tb/ptx_reset_rules.sv tests/cases/reset_rules_bad_tb.sv
+	mkdir -p $(RESET_RULES_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Mdir $(RESET_RULES_DIR)/obj \
+	    --top-module reset_rules_bad_tb -o reset_rules_bad tests/cases/reset_rules_bad_tb.sv tb/ptx_reset_rules.sv \
+	    > $(RESET_RULES_DIR)/build.log 2>&1 || (tail -20 $(RESET_RULES_DIR)/build.log; exit 1)
+	for fault in sclk core; do \
+	    ! $(RESET_RULES_DIR)/obj/reset_rules_bad +fault=$$fault > $(RESET_RULES_DIR)/$$fault.log 2>&1 || exit 1; \
+	done
+	grep -h 'reset rules: rst_n rose at .* after a spi_sclk edge' $(RESET_RULES_DIR)/sclk.log
+	grep -h 'reset rules: rst_n moved at .* in test mode, .* after a clk_core edge' $(RESET_RULES_DIR)/core.log
+	@echo "reset-rules-selftest: both bad inputs failed as expected (logs $(RESET_RULES_DIR))"

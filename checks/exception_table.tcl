@@ -91,11 +91,13 @@ foreach mode $modes {
         exec env CHECK_MODE=$name CHECK_NETLIST=$netlist CHECK_SDC=[dict get $mode sdc] \
             CHECK_TABLE=$out/$name.tsv {*}$run -threads $threads checks/exception_endpoints.tcl > $log 2>@1
     }]
-    foreach line [split [exec cat $log] \n] {
+    set handle [open $log]
+    foreach line [split [read $handle] \n] {
         if {[regexp {^exceptions: (FAIL|CANNOT RUN)} $line]} {
             puts $line
         }
     }
+    close $handle
     if {$status} {
         fail "mode $name: the timer session failed (log $log)"
     }
