@@ -11,7 +11,8 @@ CHECK_PLACE_DEF ?= $(BUILD)/place/$(DESIGN)_place.def
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
 
-.PHONY: check-floorplan check-scan check-clocks check-hold check-selftest
+.PHONY: check-floorplan check-scan check-clocks check-hold check-selftest report-exceptions \
+    report-exceptions-selftest
 
 check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_PLACE_DEF=$(CHECK_PLACE_DEF) \
@@ -44,6 +45,28 @@ check-hold:
 check-selftest:
 	bash checks/selftest.sh
 
+# Endpoints of every timing exception in each sign-off mode, on the final netlist
+EXCEPTION_NETLIST ?= $(BUILD)/final/$(DESIGN)_final.v
+EXCEPTION_DIR ?= $(BUILD)/exceptions
+EXCEPTION_CONFIG ?= signoff/ptx.toml
+
+report-exceptions:
+	EXCEPTION_NETLIST=$(EXCEPTION_NETLIST) EXCEPTION_DIR=$(EXCEPTION_DIR) EXCEPTION_CONFIG=$(EXCEPTION_CONFIG) \
+	    EXCEPTION_THREADS=$(THREADS) tclsh checks/exception_table.tcl
+
+# An exception that matches nothing, one that cannot be counted and one that no mode reads
+report-exceptions-selftest:
+	mkdir -p $(EXCEPTION_DIR)/selftest
+	! EXCEPTION_NETLIST=$(EXCEPTION_NETLIST) EXCEPTION_DIR=$(EXCEPTION_DIR)/selftest \
+	    EXCEPTION_CONFIG=tests/cases/exceptions_bad.toml EXCEPTION_THREADS=$(THREADS) \
+	    tclsh checks/exception_table.tcl > $(EXCEPTION_DIR)/selftest/table.log 2>&1
+	grep -F 'FAIL tests/cases/exceptions_bad.sdc:4 set_false_path matches no endpoint in func' \
+	    $(EXCEPTION_DIR)/selftest/table.log
+	grep -F 'FAIL tests/cases/exceptions_bad.sdc:7 set_multicycle_path cannot be counted: only' \
+	    $(EXCEPTION_DIR)/selftest/table.log
+	grep -F 'FAIL tests/cases/exceptions_bad.sdc:11 is read in no mode' $(EXCEPTION_DIR)/selftest/table.log
+	@echo "report-exceptions-selftest: the bad constraints failed as expected (log $(EXCEPTION_DIR)/selftest/table.log)"
+
 # Scan simulation of the stitched netlist of CHECK_DEF
 #
 # The simulator compiles without C++ optimisation: that halves the build, and the run itself
@@ -67,12 +90,12 @@ $(SCAN_SIM_DIR)/ptx_scan.v: $(CHECK_DEF) checks/scan_netlist.tcl checks/common.t
 $(SCAN_SIM_DIR)/kit/kit_models.f: tb/kit_models.sh tb/models/sg13g2_slgcp_1.v
 	sh tb/kit_models.sh $(abspath $(SCAN_SIM_DIR))/kit
 
-# Build and run against a netlist: $(1) netlist, $(2) work folder
+# Build and run against a netlist: $(1) netlist, $(2) work folder, $(3) more plusargs
 define scan_sim_build
 	mkdir -p $(2)
 	$(TIME) $(2)/build_time.txt $(SCAN_SIM_BUILD) -Mdir $(2)/obj -f $(SCAN_SIM_DIR)/kit/kit_models.f \
 	    $(1) tb/ptx_scan_tb.sv > $(2)/build.log 2>&1 || (tail -20 $(2)/build.log; exit 1)
-	$(TIME) $(2)/run_time.txt $(2)/obj/ptx_scan_sim $(SCAN_SIM_RUN) > $(2)/run.log 2>&1; \
+	$(TIME) $(2)/run_time.txt $(2)/obj/ptx_scan_sim $(SCAN_SIM_RUN) $(3) > $(2)/run.log 2>&1; \
 	    echo $$? > $(2)/run_status.txt
 endef
 
@@ -83,8 +106,8 @@ scan-sim: $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/kit/kit_models.f tb/ptx_sca
 	test "$$(cat $(SCAN_SIM_DIR)/sim/run_status.txt)" = 0
 	grep -qE '^[0-9]+ passed, 0 failed$$' $(SCAN_SIM_DIR)/sim/run.log
 
-# A netlist with two chain flops swapped, one SCD pin tied low and one SRAM enabled in shift
-# must fail the simulation on all three.
+# A netlist with two chain flops swapped, one SCD pin tied low and one SRAM enabled in shift,
+# run with a reset while the pad clock runs, must fail the simulation on all four.
 SCAN_SELFTEST_DIR = $(SCAN_SIM_DIR)/selftest
 
 scan-sim-selftest: $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/kit/kit_models.f tb/ptx_scan_tb.sv \
@@ -92,10 +115,28 @@ scan-sim-selftest: $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/kit/kit_models.f t
 	mkdir -p $(SCAN_SELFTEST_DIR)
 	python3 tests/cases/scan_sim_break.py $(SCAN_SIM_DIR)/ptx_scan.v $(SCAN_SIM_DIR)/chain_map.txt \
 	    $(SCAN_SELFTEST_DIR)/ptx_scan_bad.v --swap-chain 0 --tie-chain 9 --tie-position 300
-	$(call scan_sim_build,$(SCAN_SELFTEST_DIR)/ptx_scan_bad.v,$(SCAN_SELFTEST_DIR))
+	$(call scan_sim_build,$(SCAN_SELFTEST_DIR)/ptx_scan_bad.v,$(SCAN_SELFTEST_DIR),+reset_while_clocked)
 	grep -E '^FAIL|passed, .* failed' $(SCAN_SELFTEST_DIR)/run.log
 	test "$$(cat $(SCAN_SELFTEST_DIR)/run_status.txt)" != 0
 	grep -q '^FAIL chain 0 order' $(SCAN_SELFTEST_DIR)/run.log
 	grep -q '^FAIL chain 9 flush' $(SCAN_SELFTEST_DIR)/run.log
 	grep -q '^FAIL SRAM A_MEN' $(SCAN_SELFTEST_DIR)/run.log
+	grep -q '^FAIL rst_n moved only while clk_core was stopped' $(SCAN_SELFTEST_DIR)/run.log
 	@echo "scan-sim-selftest: the bad netlist failed as expected (log $(SCAN_SELFTEST_DIR)/run.log)"
+
+# The functional testbench's reset rules, on a bench of their own that breaks each rule once
+RESET_RULES_DIR = $(BUILD)/reset_rules_selftest
+
+.PHONY: reset-rules-selftest
+
+reset-rules-selftest: tb/ptx_reset_rules.sv tests/cases/reset_rules_bad_tb.sv
+	mkdir -p $(RESET_RULES_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Mdir $(RESET_RULES_DIR)/obj \
+	    --top-module reset_rules_bad_tb -o reset_rules_bad tests/cases/reset_rules_bad_tb.sv tb/ptx_reset_rules.sv \
+	    > $(RESET_RULES_DIR)/build.log 2>&1 || (tail -20 $(RESET_RULES_DIR)/build.log; exit 1)
+	for fault in sclk core; do \
+	    ! $(RESET_RULES_DIR)/obj/reset_rules_bad +fault=$$fault > $(RESET_RULES_DIR)/$$fault.log 2>&1 || exit 1; \
+	done
+	grep -h 'reset rules: rst_n rose at .* after a spi_sclk edge' $(RESET_RULES_DIR)/sclk.log
+	grep -h 'reset rules: rst_n moved at .* in test mode, .* after a clk_core edge' $(RESET_RULES_DIR)/core.log
+	@echo "reset-rules-selftest: both bad inputs failed as expected (logs $(RESET_RULES_DIR))"
