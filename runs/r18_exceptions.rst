@@ -66,8 +66,10 @@ hold or removal check, and it is the part that needs a reason that holds in sili
        constant 0 under func case analysis, and D of each synchronizer's first stage is
        constant 1. Assertion for the 138 SPI registers in ``tb/ptx_reset_rules.sv``, which
        passed on every bench run but which the functional testbench does not instantiate yet.
-       Neither for the 4 second stages of the synchronizers, which rest on the synchronizer
-       structure and the sign-off's crossings check.
+       Proof, structural, for the 4 second stages of the synchronizers. D of each is Q of its
+       first stage, which rst_n resets as well. At the first edge after release the first stage
+       still shows 0, the second stage's own reset value, so a release close to that edge cannot
+       change what the second stage holds.
    * - ``ptx_common.sdc:34`` and ``:35``, ``-from [get_ports rst_n]``, in shift and capture
      - 5,620 in shift and in capture
      - reset pins of 5,619 registers, on clk_core (phase counter and the core synchronizers) and
@@ -199,6 +201,6 @@ The bad case ``tests/cases/exceptions_bad.sdc``, read in func through
 
 The script counts only -from and -to lists, so a full false path, a multicycle path, clock groups
 or a -through option fail it until it learns them. The counts are on the netlist without
-parasitics, which do not change which endpoints a path reaches. The crossing exceptions and the
-second stages of the reset synchronizers rest on the sign-off's crossings check alone, and the case
-analysis on board and tester rules that no check asserts.
+parasitics, which do not change which endpoints a path reaches. The crossing exceptions rest on the
+sign-off's crossings check alone, and the case analysis on board and tester rules that no check
+asserts.

@@ -186,6 +186,17 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - 0 (sign-off DRC)
      - 1.193
      - `r16_clean_signoff.rst`
+   * - r18 exceptions
+     - a55ccc7
+     - exception count, netlist of r15
+     - 60,547
+     - (r15)
+     - 
+     - 
+     - 
+     - 
+     - 1.193
+     - `r18_exceptions.rst`
    * - r19 utilization
      - d8672ed
      - global route (stopped on overflow)
