@@ -144,7 +144,7 @@ signoff-early: $(call stage_db,place)
 
 # Continuous integration: every step runs, then a summary
 CI_STEPS := signoff-function place place-checks place-checks-selftest equiv equiv-selftest signoff-early \
-    check-floorplan check-scan check-selftest reset-x
+    check-floorplan check-scan check-selftest reset-x reset-rules-selftest
 
 .PHONY: ci
 
@@ -165,7 +165,8 @@ ci:
 # the project's own checks on the final layout. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 FINAL_DEF := $(BUILD)/final/$(DESIGN)_final.def
 SIGNOFF_SPEF := $(BUILD)/signoff_full/parasitics
-OWN_CHECKS := check-floorplan check-scan check-hold scan-sim reset-x place-checks
+OWN_CHECKS := check-floorplan check-scan check-hold scan-sim scan-sim-selftest reset-x place-checks \
+    report-exceptions report-exceptions-selftest
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-shift-power
