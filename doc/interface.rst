@@ -553,6 +553,10 @@ Fault, converter reset and converter clock
    * - CTRL.cnv_reset written to 1 in IDLE or UPDATE
      - the converter domain is reset while the bit is 1, triggers are ignored, and a running update goes
        on
+   * - clk_cnv pauses during PULSE or DRAIN, too briefly for the watchdog
+     - the pulse goes on. The pause stretches the frame in progress, and every word of every frame is
+       sent once and in order, because a frame is issued only when the DAC FIFO has room for it and for
+       the words still on their way.
    * - clk_cnv stops during PULSE or DRAIN
      - the watchdog aborts the pulse 134 core cycles after the last frame tick (watchdog_abort), and the
        converter reset sets blank high and dac_data to 0 without clk_cnv. The converter domain stays in

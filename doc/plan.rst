@@ -809,7 +809,8 @@ registers against the model.
      - fault blanking within three converter cycles at the pins, fault in the capture window, no update
        and no swap, no RF until a new trigger
    * - ``+test=clk_cnv_stop``
-     - clk_cnv stopped and cnv_reset written in mid-pulse, watchdog abort, blank held
+     - clk_cnv stopped and cnv_reset written in mid-pulse, watchdog abort, blank held, pauses just
+       inside the watchdog's limit that bring the DAC FIFO within one word of full
    * - ``+test=collisions``
      - SPI and memory accesses against a pulse and an update, shadow writes while busy, set-valid while
        busy, trigger during an update, pulse and drain, EVENTS clear against set

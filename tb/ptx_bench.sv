@@ -1201,6 +1201,16 @@ package ptx_bench_pkg;
                 #400.0;
                 pins.cnv_run = 1'b1;
             end
+
+            // Pauses at slot 14 of every third frame, where the frame's last word has just left the FIFO. No word
+            // is read for the nine gap slots and the 480 ns pause, so the DAC FIFO comes within one word of full.
+            // A pause of 480 ns puts the frame ticks 980 ns apart, inside the watchdog's 134 core cycles.
+            for (int f = 60; f < 250 && pulse_on; f += 3) begin
+                while (pulse_on && !(pulse_frames == f && slot == 14)) @(negedge pins.clk_cnv);
+                pins.cnv_run = 1'b0;
+                #480.0;
+                pins.cnv_run = 1'b1;
+            end
             wait_pulse_end(200.0);
             wait_idle(50.0, pulse_label);
             expect_events(E_PULSE_DONE, pulse_label);
