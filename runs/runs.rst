@@ -186,3 +186,14 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - 0 (sign-off DRC)
      - 1.193
      - `r16_clean_signoff.rst`
+   * - r17 mutants
+     - 60246b2
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r17_mutants.rst`
