@@ -102,20 +102,25 @@ mutant, and all 12 pass with each of the seven mutants on.
      - r17
    * - mutants caught, all modules
      - 23 of 30
-     - 23 of 30 (single runs)
+     - 23 of 30
    * - control draw
      - 17 of 20
-     - not rerun
+     - 17 of 20
    * - DAC FIFO closest to full in clk_cnv_stop (design / mutant 2 / mutant 4)
      - 4 / 2 / 4 words
      - 1 / 0 / 1 words
-   * - bench runs together
+   * - bench runs together (sum of the 12 run times)
      - 49.6 s (whole sign-off, 8 cores)
      - 31.6 s (bench alone, 4 cores)
 
-The sign-off's own check (``--only bench,coverage,mutants -j 4``) passed bench and coverage. Its
-mutant stage had not finished when this record was written, so the control draw and the proofs
-were not rerun here.
+The sign-off's own check (``signoff run signoff/ptx.toml --only bench,coverage,mutants -j 4``)
+passed bench and coverage, and gave every mutant of both draws the same verdict as in r15:
 
-Not checked: what a scan chain captures (the bench has no scan model), and SPI reads in test mode,
-which the specification does not describe.
+::
+
+    OPEN  mutants      1 of 2 items passed, 896 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+Not checked: what a scan chain captures (the bench has no scan model), SPI reads in test mode,
+which the specification does not describe, and the three survivors of the control draw (95, 97 and
+111), which passes.
