@@ -61,8 +61,8 @@ sign-off's mutant changes the counter alone.
 it. In test mode with the pad clock stopped (shift_power, first reset), a stale 1 makes a request
 at the first pad edge (305 ns), which reads ID with the holding registers cleared by the reset.
 The next edge brings the synchronizer back to 0 and a second empty request realigns the edge
-detector. The write that follows is taken normally, and a read answer would replace ID before
-edge 32.
+detector. The write that follows is taken normally. A register read in its place would have its
+own answer in the read register before edge 32, so ID is never shifted out.
 
 **24, adc_side.v:60, the capture-pending flag not reset.** The first converter edge clears it,
 because the arm synchronizer resets to 0 and the flag acts only through it.
