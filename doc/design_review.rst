@@ -60,7 +60,8 @@ or the flow.
      - high
      - The SPI shift logic is reset while rst_n is low or spi_cs_n is high and leaves reset at the
        falling edge of spi_cs_n.
-     - ``+test=spi_first``
+     - ``+test=spi_first,mbist``, and the reset rules of every bench run (rst_n rises only while
+       spi_sclk is stopped)
    * - R7
      - A fault in samples 100 to 149 pairs full drive with near-zero feedback, and the update raises the
        gain of the next pulse by up to 1.9 dB.
@@ -74,7 +75,7 @@ or the flow.
      - high
      - A frame-tick watchdog and a cnv_reset write abort the pulse. The converter reset sets blank
        asynchronously, and only a new trigger starts a pulse.
-     - ``+test=clk_cnv_stop``, ``+test=resets``
+     - ``+test=clk_cnv_stop`` (with pauses just inside the watchdog's limit), ``+test=resets``
    * - R9
      - A trigger before the last shadow write swaps in a half-written set while the engine goes on
        writing the bank that is now active.
@@ -101,8 +102,9 @@ or the flow.
      - The east edge needs 2,720 um for its 26 pads, corners and edge spacing, so a 2.5 mm die holds
        neither the pad row nor the core.
      - high
-     - The die is 2.8 mm square, set by the pad ring, with the core centred (*PTX specification*, section
-       Pins and pads).
+     - The die is at least 2.8 mm square, set by the pad ring or by the core and its ring, with the
+       core centred (*PTX specification*, sections Pins and pads and Floorplan). At RTL freeze the core
+       sets it at 2,880 um.
      - ``make check-floorplan``
    * - R13
      - About 3,800 SRAM write pins, each about 0.25 ns short of hold at the fast corner, need about

@@ -691,6 +691,16 @@ utilization gives a core of (0.75 + 1.219) / 0.52 = 3.79 mm2, which is 1,946 um 
 (2,160 - 1,950) / 2 = 105 um on each side between the core and the pad ring for the core power ring and
 the pad connections.
 
+At RTL freeze the synthesized netlist holds 1.073 mm2 of standard cells, counting each plain flop at
+the size of its scan flop. The floorplan rounds the side up to whole steps of 30.24 um, the smallest
+length that is a multiple of both the site width (0.48 um) and the row height (3.78 um), so the core
+is 2,116.8 um square at 51.16%. One step moves the figure by about 1.5 points. With 60 um kept
+between core and pads on each side, the core and not the east edge now sets the die, at 2,880 um
+square. Placement adds the scan flops' and buffers' area (52.65%), and the clock trees, hold
+buffers and the ECO bring it to 53.83% routed. A finer step that puts the floorplan figure within
+0.2 points of 52% gave a core 15 um narrower, which overflowed global routing beside the east SRAM
+column (run r19).
+
 The keep-out is a square of one fifth of the core width, 390 um, at the southwest corner of the core. It
 holds no cells and no Metal1 to Metal5 shapes, supply rails and straps included, because it is reserved
 for the next revision's process monitor. Metal fill may cover it. Outside the keep-out the cell and macro
