@@ -73,6 +73,7 @@
       "model/ptx_model.sv",
       "tb/ptx_pins.sv",
       "tb/ptx_bench.sv",
+      "tb/ptx_reset_rules.sv",
       "tb/ptx_tb.sv"
     ],
     "inc": [],

@@ -47,6 +47,13 @@ module ptx_tb;
         .scan_en     (scan_en_in)
     );
 
+    ptx_reset_rules reset_rules (
+        .rst_n    (rst_n_in),
+        .clk_core (pins.clk_core),
+        .spi_sclk (spi_sclk_in),
+        .test_mode(test_mode_in)
+    );
+
     // Pins pass between the design and the interface in processes that wake on a change. Verilator does not carry
     // the class's interface writes into port connections, and it re-arms its interface triggers on every write, so
     // a direct output connection that the design rewrites in each pass does not converge.
