@@ -65,7 +65,7 @@ hold or removal check, and it is the part that needs a reason that holds in sili
      - Proof, structural, for 6 registers. The script shows that D of the phase counter is
        constant 0 under func case analysis, and D of each synchronizer's first stage is
        constant 1. Assertion for the 138 SPI registers in ``tb/ptx_reset_rules.sv``, which
-       passed on every bench run but which the functional testbench does not instantiate yet.
+       every bench run instantiates (commit a955d93) and which passes on all twelve.
        Proof, structural, for the 4 second stages of the synchronizers. D of each is Q of its
        first stage, which rst_n resets as well. At the first edge after release the first stage
        still shows 0, the second stage's own reset value, so a release close to that edge cannot
@@ -78,7 +78,7 @@ hold or removal check, and it is the part that needs a reason that holds in sili
      - test mode bypasses every synchronizer, and the tester moves rst_n only while the pad clock is
        stopped
      - Assertion in the scan simulation (``make scan-sim``), and the test-mode rule of
-       ``tb/ptx_reset_rules.sv`` once the functional testbench instantiates it.
+       ``tb/ptx_reset_rules.sv`` in every bench run that enters test mode (shift_power).
    * - ``ptx_func.sdc:62`` and ``:64``, core clocks to clk_cnv and spi_sclk
      - 94 in func
      - 32 bits of the SPI read shift register, 21 DAC side registers (data, blank, state and
