@@ -219,3 +219,14 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - (no route)
      - 1.138 (placed)
      - `r19_utilization.rst`
+   * - r20 release bars
+     - 6cb0766
+     - sign-off with --release, layout of r15
+     - 60,547
+     - +0.350 (func, slow; +0.306 capture)
+     - 0
+     - +0.072
+     - 0
+     - 0 (sign-off DRC)
+     - 1.193
+     - `r20_release_bars.rst`
