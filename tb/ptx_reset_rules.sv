@@ -23,30 +23,39 @@ module ptx_reset_rules #(
     int      test_edges = 0;
     int      errors = 0;
 
+    // Random initial values settle into the bench's own at time 0, which shows as edges there.
+    function automatic bit settled();
+        return $realtime > 0.0;
+    endfunction
+
     function automatic void report(string problem);
         errors++;
         $error("reset rules: %s", problem);
     endfunction
 
     always @(posedge clk_core or negedge clk_core) begin
-        if (last_test_edge >= 0.0 && $realtime - last_test_edge < PAD_PERIOD) begin
-            report($sformatf("clk_core edge at %0.1f ns, %0.1f ns after rst_n moved in test mode", $realtime,
-                $realtime - last_test_edge));
+        if (settled()) begin
+            if (last_test_edge >= 0.0 && $realtime - last_test_edge < PAD_PERIOD) begin
+                report($sformatf("clk_core edge at %0.1f ns, %0.1f ns after rst_n moved in test mode", $realtime,
+                    $realtime - last_test_edge));
+            end
+            last_core_edge = $realtime;
         end
-        last_core_edge = $realtime;
     end
 
     always @(posedge spi_sclk or negedge spi_sclk) begin
-        if (last_release >= 0.0 && $realtime - last_release < SPI_PERIOD) begin
-            report($sformatf("spi_sclk edge at %0.1f ns, %0.1f ns after rst_n rose", $realtime,
-                $realtime - last_release));
+        if (settled()) begin
+            if (last_release >= 0.0 && $realtime - last_release < SPI_PERIOD) begin
+                report($sformatf("spi_sclk edge at %0.1f ns, %0.1f ns after rst_n rose", $realtime,
+                    $realtime - last_release));
+            end
+            last_sclk_edge = $realtime;
         end
-        last_sclk_edge = $realtime;
     end
 
     // Release in func
     always @(posedge rst_n) begin
-        if (!test_mode) begin
+        if (settled() && !test_mode) begin
             releases++;
             if (last_sclk_edge >= 0.0 && $realtime - last_sclk_edge < SPI_PERIOD) begin
                 report($sformatf("rst_n rose at %0.1f ns, %0.1f ns after a spi_sclk edge", $realtime,
@@ -58,7 +67,7 @@ module ptx_reset_rules #(
 
     // Either edge in test mode
     always @(posedge rst_n or negedge rst_n) begin
-        if (test_mode === 1'b1) begin
+        if (settled() && test_mode === 1'b1) begin
             test_edges++;
             if (last_core_edge >= 0.0 && $realtime - last_core_edge < PAD_PERIOD) begin
                 report($sformatf("rst_n moved at %0.1f ns in test mode, %0.1f ns after a clk_core edge", $realtime,
