@@ -230,3 +230,14 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - 0 (sign-off DRC)
      - 1.193
      - `r20_release_bars.rst`
+   * - r21 clean sign-off
+     - e949e81
+     - make signoff, clean clone (stopped on gatesim)
+     - 60,547
+     - +0.350 (func, slow; +0.306 capture)
+     - 0
+     - +0.072
+     - 0
+     - (not run)
+     - 1.193
+     - `r21_gatesim_reset_rules.rst`
