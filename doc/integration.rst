@@ -169,7 +169,7 @@ each mode and the sign-off configuration state them. The board drives the inputs
 ``sg13g2_buf_4`` cell. The loads are 10 pF on dac_data, dac_frame and blank and 2 pF on spi_miso,
 pulse_active and irq. The last column gives the worst slack of each group in the sign-off of run
 r15, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), read from
-its timing tables.
+its timing tables by ``runs/io_slack.py``.
 
 Functional mode
 ---------------
@@ -229,7 +229,7 @@ next group edge is due 30 ns after the edge that launched it.
    * - shift
      - adc_data[i] (scan-in i)
      - driven 5 ns after the edge of group i/4, held until 5 ns after its next edge
-     - +3.732, +4.477
+     - +34.088, +4.477
    * - shift
      - dac_data[i] (scan-out i)
      - valid 30 ns after the edge of group i/4 (output delay 10 ns), held to its next edge

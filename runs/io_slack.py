@@ -8,7 +8,8 @@ import sys
 csv.field_size_limit(sys.maxsize)
 
 INTERFACES = [
-    ("DAC bus out", "out", r"dac_data\[\d+\]|dac_frame|blank"),
+    ("DAC data out (scan-out in shift)", "out", r"dac_data\[\d+\]"),
+    ("dac_frame and blank out", "out", r"dac_frame|blank"),
     ("ADC bus and fault in", "in", r"adc_data\[\d+\]|adc_frame|fault"),
     ("scan-in (ADC pins to chain heads)", "scan", r"adc_data\[\d+\]"),
     ("SPI in", "in", r"spi_mosi|spi_cs_n"),
