@@ -10,8 +10,9 @@ bus their outputs. The ports, registers and the rules where requests meet are sp
 interface*, and the design behind them in *PTX specification*. These notes give what the package,
 the board and the tester need from the layout as built.
 
-Figures are from run r15, the recorded sign-off run, unless another run is named, and each table
-of figures names its run. The pinout and the keep-out are read from the final layout database by
+Figures are from run r22, the recorded sign-off run from a clean clone, unless another run is
+named, and each table of figures names its run. Its layout is the one of r15, byte for byte in the
+DEF. The pinout and the keep-out are read from the final layout database by
 ``make pinout``, which writes them into ``doc/pinout.rst``.
 
 
@@ -168,7 +169,7 @@ Budgets are at the pins and relative to the rising edge of the clock named, as t
 each mode and the sign-off configuration state them. The board drives the inputs like a
 ``sg13g2_buf_4`` cell. The loads are 10 pF on dac_data, dac_frame and blank and 2 pF on spi_miso,
 pulse_active and irq. The last column gives the worst slack of each group in the sign-off of run
-r15, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), read from
+r22, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), read from
 its timing tables by ``runs/io_slack.py``.
 
 Functional mode
@@ -180,7 +181,7 @@ Functional mode
    * - Pins
      - Clock
      - Budget at the pins
-     - r15 slack, setup and hold (ns)
+     - r22 slack, setup and hold (ns)
    * - dac_data[15:0], dac_frame, blank
      - clk_cnv
      - valid 12 ns after the edge into 10 pF (output delay 8 ns), held to the next edge
@@ -225,7 +226,7 @@ next group edge is due 30 ns after the edge that launched it.
    * - Mode
      - Pins
      - Budget at the pins
-     - r15 slack, setup and hold (ns)
+     - r22 slack, setup and hold (ns)
    * - shift
      - adc_data[i] (scan-in i)
      - driven 5 ns after the edge of group i/4, held until 5 ns after its next edge
@@ -325,7 +326,7 @@ Chains
 Chain i belongs to group i/4. It enters at the core side of the adc_data[i] pad and leaves through
 ``u_scan_out_mux<i>`` in front of the dac_data[i] pad, which selects the chain end while test_mode
 is high. The lengths and lockup latches below are from ``make check-scan`` on the final DEF of run
-r15 (9,668 chained flops, 599 to 610 a chain, 1.8% apart). A full load is 610 shifts of 40 ns,
+r22 (9,668 chained flops, 599 to 610 a chain, 1.8% apart). A full load is 610 shifts of 40 ns,
 24.4 us.
 
 .. list-table::
@@ -464,7 +465,7 @@ A test loads the chains, gives one capture pulse and unloads them while it loads
 Capture is timed at the 10 ns pad period, not at the 7.5 ns of func mode, so a capture pulse does
 not test the func-speed paths. ``make scan-sim`` runs one load, a capture and an unload on the
 stitched netlist and checks each chain, the order and spacing of the group clocks, the SRAM
-enables in shift and that each group captures (65 passed, 0 failed on the layout of r15). It does
+enables in shift and that each group captures (66 passed, 0 failed on the layout of r22). It does
 not compare the captured values with a model, and the release holds no production test patterns.
 
 MBIST
@@ -503,7 +504,7 @@ The start frame of step 3 is::
 
 A start outside IDLE or during a run is refused with EVENTS.access_refused, and rst_n stops a run
 and clears MBIST_RESULT. The run takes 2 * (10 * 256 + 10 * 64) = 6,400 cycles and a few for the
-compare pipeline. The bench run ``+test=spi_first,mbist`` of r15 measured 6,411 core cycles, which
+compare pipeline. The bench run ``+test=spi_first,mbist`` of r22 measured 6,411 core cycles, which
 is 48.1 us at 7.5 ns.
 
 
@@ -549,13 +550,13 @@ power.
      - 71.3 mW
      - 11.8 mW
      - 0.46% (5.5 mV, VSS)
-     - r15
+     - r22
    * - random-pattern shift
      - shift
      - 41.8 mW
      - 7.7 mW
      - 0.26% (3.1 mV, VSS)
-     - r15
+     - r22
 
 The core grid is drawn on the top metals and was sized for twice the estimated power.
 
@@ -591,7 +592,7 @@ Keep-out for the process monitor
 
 The south-west corner of the core is reserved for the process monitor of the next revision. It
 holds no cells and no Metal1 to Metal5 shapes, supply rails and straps included, as
-``make check-floorplan`` found on the final DEF of r15. Only supply pads stand alongside it on the
+``make check-floorplan`` found on the final DEF of r22. Only supply pads stand alongside it on the
 west and south edges. Only the TopMetal1 and TopMetal2 straps of the
 core grid and their vias cross it. The fill of the GDS covers it like the rest of the die, on Activ
 and GatPoly, Metal1 to Metal5 and both top metals (read from the GDS of r15). That fill belongs to
@@ -660,8 +661,8 @@ empty or not read back cleanly.
 Open at this release
 ====================
 
-PTX is not signed off. The sign-off of run r15 passed all checks but one, and ``make signoff``
-from a clean clone rebuilt the same layout and verdict (r16).
+PTX is not signed off. The sign-off of run r22, ``make signoff`` from a clean clone, passed all
+checks but one, as r15 did on the same layout. The release bars (run r20) fail only on that one.
 
 .. list-table::
    :header-rows: 1
@@ -670,8 +671,10 @@ from a clean clone rebuilt the same layout and verdict (r16).
      - Figure
      - Run
    * - mutant check
-     - 23 of 30 mutants caught (77%) against 26 needed (85%), the control draw 17 of 20
-     - r15
+     - 23 of 30 mutants caught (77%) against 26 needed (85%), the control draw 17 of 20. Run r17
+       traced each survivor to where it stops, and none reaches a pin under stimulus that the
+       specification allows.
+     - r22
 
 The reason for each surviving mutant is kept in ``signoff/pending``. The sign-off also leaves some
 things unchecked, and the integrator should know them:
@@ -688,7 +691,7 @@ things unchecked, and the integrator should know them:
    * - glitch power
      - the workloads' activity comes from runs without cell delays
    * - 383 of 32,988 compare points of the RTL check (the correlation lane's basis multiplier)
-     - checked on 20,000 random cycles rather than proved (r15)
+     - checked on 20,000 random cycles rather than proved (r22)
    * - the longest clk_core period of 7.81 ns
      - derived from the frame job, not simulated
    * - production scan patterns

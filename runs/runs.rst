@@ -241,3 +241,14 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - (not run)
      - 1.193
      - `r21_gatesim_reset_rules.rst`
+   * - r22 clean sign-off
+     - e040ae2
+     - make signoff, clean clone, recorded
+     - 60,547
+     - +0.350 (func, slow; +0.306 capture)
+     - 0
+     - +0.072
+     - 0
+     - 0 (sign-off DRC)
+     - 1.193
+     - `r22_clean_signoff.rst`
