@@ -23,8 +23,8 @@ the project's checks and the documents.
     SIGNOFF OPEN ptx (not signed off): 27 passed; open: mutants; not applicable: lock, frozen,
     rebuilt, levels, faults, record
 
-Lock is not applicable in a clone outside the project's own folder, since the locked limits are
-compared with a copy that only that folder can see; the limits file itself is the one committed.
+Lock is not applicable in a clone outside the project's usual place, where the sign-off finds no
+locked copy to compare with; the limits file itself is the one committed.
 Record is not applicable because the run wrote the figures.
 
 .. list-table::
