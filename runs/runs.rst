@@ -252,3 +252,14 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - 0 (sign-off DRC)
      - 1.193
      - `r22_clean_signoff.rst`
+   * - r23 release 1.0
+     - 435fd8f
+     - make signoff and make views, clean clone, recorded
+     - 60,547
+     - +0.350 (func, slow; +0.306 capture)
+     - 0
+     - +0.072
+     - 0
+     - 0 (sign-off DRC)
+     - 1.193
+     - `r23_release.rst`
