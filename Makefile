@@ -79,6 +79,9 @@ $(call stage_db,place): $(call stage_db,pdn)
 # Clock tree, routing, GDS, ECO and hand-off views
 include flow/backend.mk
 
+# Release 1.1, ECO 1
+include eco/eco1.mk
+
 # Picture of the placed layout
 picture: $(BUILD)/place/$(DESIGN)_place.png
 
