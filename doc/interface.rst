@@ -6,7 +6,8 @@ PTX has 48 signal pins: the DAC bus on the east edge, the ADC bus and the fault 
 the SPI host port, reset, trigger and status outputs on the north edge, and the clocks and test pins on
 the south edge. The host sees the chip through a register map and three memory windows behind the SPI
 port. This document gives what verification needs at those boundaries. The design behind them, with the
-bit-exact arithmetic, is in *PTX specification*.
+bit-exact arithmetic, is in *PTX specification*. It describes release 1.1, which adds the converter
+clock monitor to release 1.0. The section "Converter clock monitor" says what differs.
 
 
 Ports
@@ -230,7 +231,7 @@ the converter domain has left reset.
    * - 0x0005
      - IRQ_MASK
      - RW
-     - [11:0] enables for EVENTS bits 11 to 0
+     - [12:0] enables for EVENTS bits 12 to 0
    * - 0x0006
      - COMMAND
      - WO
@@ -316,6 +317,10 @@ the converter domain has left reset.
    * - 7
      - pulse_active
      - same as the pin
+   * - 8
+     - cnv_clock_ok
+     - 1 while cnv_in_reset is 0 and the converter clock monitor has not found clk_cnv lost (release
+       1.1; reads 0 in release 1.0)
 
 .. list-table:: EVENTS
    :header-rows: 1
@@ -341,7 +346,7 @@ the converter domain has left reset.
      - a fault, or a DAC FIFO underflow, ended a pulse in PULSE or DRAIN
    * - 5
      - watchdog_abort
-     - no frame tick for 134 core cycles in PULSE or DRAIN
+     - the converter clock monitor found clk_cnv lost, or stood at lost, in PULSE or DRAIN
    * - 6
      - cnv_reset_abort
      - CTRL.cnv_reset was written to 1 in PULSE or DRAIN
@@ -361,6 +366,9 @@ the converter domain has left reset.
      - access_refused
      - a memory window access or a command refused by the rules below, or a memory window access that
        its store did not answer in time
+   * - 12
+     - cnv_clock_lost
+     - the converter clock monitor found clk_cnv lost, in any state (release 1.1)
 
 .. list-table:: COMMAND
    :header-rows: 1
@@ -377,6 +385,35 @@ the converter domain has left reset.
 A write of 1 to an EVENTS bit clears it. irq is the OR of EVENTS & IRQ_MASK. CTRL, PULSE_CFG and NORM
 may be written at any time. PULSE_CFG and NORM take effect at the next pulse start, CTRL.pulse_en at the
 next trigger, CTRL.update_en at the next end of a drain and CTRL.cnv_reset at once.
+
+Converter clock monitor
+-----------------------
+
+The core sees clk_cnv through the frame tick, which the DAC side sends once a frame (25 clk_cnv cycles,
+about 67 core cycles). The monitor counts core cycles since the last frame tick, in every state. If a
+tick reaches the core in cycle T, the count reads 0 in cycle T+1 and 133 in cycle T+134. If no tick comes
+in cycle T+134 either, clk_cnv is taken as lost in that cycle: EVENTS.cnv_clock_lost is set, and in PULSE
+or DRAIN watchdog_abort is set too and the pulse is aborted. From cycle T+135 the count stands at 134 and
+STATUS.cnv_clock_ok reads 0, until a frame tick or rst_n clears it. Frame ticks up to 134 core cycles
+apart therefore raise nothing.
+
+While STATUS.cnv_in_reset is 1 the count is held, at 0 if it is below 134 and at 134 once clk_cnv was
+lost, so a converter reset never forgets a lost clock. After rst_n, or after a converter reset with
+clk_cnv stopped from the start, counting begins when cnv_in_reset falls: if cnv_in_reset reads 0 from
+cycle R on and no tick comes, the count reads 133 in cycle R+133 and cnv_clock_lost is set in that cycle.
+
+A trigger while cnv_clock_ok is 0 is ignored with trigger_ignored, in IDLE and in UPDATE, and a running
+update goes on. In PULSE and DRAIN the abort is a level: a pulse is aborted in any cycle in which the
+count stands at 134, not only in the cycle in which it gets there.
+
+Release 1.0 had no monitor. Its watchdog counted only in PULSE and DRAIN, from the pulse start or the
+last frame tick, and a clk_cnv that stopped in IDLE or UPDATE went unseen until the next trigger started a
+pulse, which the watchdog aborted 134 core cycles after the pulse start. STATUS bit 8, EVENTS bit 12 and
+IRQ_MASK bit 12 read 0 there. In release 1.1 the host sees the loss before it triggers and the trigger is
+refused. A pulse that starts shortly after clk_cnv stopped is aborted earlier than in release 1.0, 134
+core cycles after the last tick rather than after the pulse start. After a watchdog abort or a host
+cnv_reset with clk_cnv still stopped, triggers stay refused, where release 1.0 started a pulse after each
+converter reset and aborted it again.
 
 
 Memory windows
@@ -513,8 +550,8 @@ Trigger
    * - Case
      - Outcome
    * - trigger in IDLE
-     - starts a pulse if CTRL.pulse_en is 1, fault_level is 0, cnv_in_reset is 0 and MBIST is not
-       running. Otherwise trigger_ignored.
+     - starts a pulse if CTRL.pulse_en is 1, fault_level is 0, cnv_clock_ok is 1 (so cnv_in_reset is 0)
+       and MBIST is not running. Otherwise trigger_ignored.
    * - trigger during an update
      - if the same conditions hold, the update is aborted (update_aborted), the mark stays clear and a
        pulse starts without a swap. Otherwise trigger_ignored and the update goes on.
@@ -523,7 +560,7 @@ Trigger
        and no swap follows.
    * - trigger during PULSE or DRAIN
      - ignored with trigger_ignored
-   * - trigger while MBIST runs, fault is high or the converter domain is in reset
+   * - trigger while MBIST runs, fault is high, the converter domain is in reset or clk_cnv is lost
      - ignored with trigger_ignored
 
 Fault, converter reset and converter clock
@@ -562,7 +599,31 @@ Fault, converter reset and converter clock
        converter reset sets blank high and dac_data to 0 without clk_cnv. The converter domain stays in
        reset until clk_cnv runs again, and nothing of the aborted pulse is sent afterwards.
    * - clk_cnv stops in IDLE or UPDATE
-     - not detected. A later trigger starts a pulse that the watchdog aborts.
+     - cnv_clock_lost is set 134 core cycles after the last frame tick and cnv_clock_ok falls, with irq
+       if IRQ_MASK bit 12 is set. Triggers are ignored with trigger_ignored and a running update goes on.
+   * - clk_cnv runs again after a loss
+     - its first frame tick clears the count, cnv_clock_ok reads 1 again and the next trigger starts a
+       pulse. cnv_clock_lost stays set until the host clears it.
+   * - frame tick in the same cycle as the count reaches 134 (cycle T+134)
+     - the tick wins: the count restarts, and no event and no abort follow
+   * - trigger in the cycle in which the count reaches 134
+     - the trigger is accepted, because cnv_clock_ok is still 1, and cnv_clock_lost is set in the same
+       cycle. The pulse starts (a marked shadow bank is swapped in, pulse_active is high for one core
+       cycle) and is aborted in the next cycle with watchdog_abort. No frame is sent.
+   * - cnv_clock_lost cleared in the same cycle as it is set
+     - the bit stays set
+   * - trigger after a watchdog abort's 16-cycle reset stretch, clk_cnv still stopped
+     - ignored with trigger_ignored. cnv_clock_ok stays 0 and no second cnv_clock_lost is set.
+   * - CTRL.cnv_reset written to 1 and back to 0 while clk_cnv is lost and still stopped
+     - the count stands at 134 through the reset. cnv_clock_ok stays 0 after cnv_in_reset falls, with no
+       second event, and triggers are ignored.
+   * - clk_cnv runs again before a converter reset ends
+     - the first tick after the reset request clears, about 10 core cycles later, clears the count, so
+       cnv_clock_ok reads 1 once cnv_in_reset falls (about 18 core cycles after the request clears) and a
+       trigger then starts a pulse
+   * - clk_cnv never starts after rst_n
+     - cnv_clock_lost is set 134 core cycles after cnv_in_reset falls, and triggers are ignored until
+       clk_cnv runs
 
 MBIST
 -----
@@ -601,8 +662,11 @@ only zero with blank high.
        STATUS.cnv_in_reset is 1 while the core side is in reset and for 16 core cycles after. The
        registers, memories, engine and SPI port are not affected. Because the parity restarts, the host
        must calibrate NORM again.
-     - a trigger in the first core cycle after cnv_in_reset falls starts a pulse normally. The DAC side
-       counts slot 0 from its own release, so the first dac_frame comes within one frame.
+     - a trigger in the first core cycle after cnv_in_reset falls starts a pulse normally when clk_cnv
+       runs: the DAC side counts slot 0 from its own release, so its first frame tick reaches the core
+       about 10 core cycles after the request clears, before cnv_in_reset falls, and the first dac_frame
+       comes within one frame. If clk_cnv was lost before the reset and is still stopped, cnv_clock_ok
+       stays 0 and the trigger is ignored.
    * - spi_cs_n high
      - resets the SPI shift logic only and holds spi_miso low. A frame cut short issues nothing, and the
        request, address and data holding registers keep the last request.

@@ -114,7 +114,7 @@ Pulse sequence
 
 The sequencer has four states: IDLE, PULSE, DRAIN and UPDATE. The trigger pin is synchronized by two
 flops and its rising edge starts a pulse from IDLE or UPDATE when CTRL.pulse_en is 1, the synchronized
-fault level is 0, the converter domain is out of reset and MBIST is not running. A trigger in UPDATE
+fault level is 0, the converter clock is not lost (release 1.1) and MBIST is not running. A trigger in UPDATE
 that starts a pulse aborts the update first.
 
 At the start of a pulse the sequencer swaps the banks if the shadow bank is marked valid, and clears the
@@ -138,8 +138,9 @@ sequencer returns to IDLE and raises no event. UPDATE ends with the engine's las
 sets the valid mark and EVENTS.update_done and latches UPDATE_CYCLES.
 
 A pulse is aborted by a fault event in PULSE or DRAIN, by the watchdog, or by a write of 1 to
-CTRL.cnv_reset in PULSE or DRAIN. The watchdog runs in PULSE and DRAIN and fires when 134 core cycles
-(two frames) pass without a frame tick. An abort sends the sequencer straight to IDLE, marks the capture
+CTRL.cnv_reset in PULSE or DRAIN. The watchdog is the converter clock monitor of release 1.1 (below): it
+counts core cycles since the last frame tick in every state, and a pulse is aborted whenever the count
+stands at 134 (two frames). In release 1.0 it ran only in PULSE and DRAIN. An abort sends the sequencer straight to IDLE, marks the capture
 invalid (no update and no swap follow), lowers the capture enable and closes the feedback window. The
 converter reset request is then held for 16 core cycles, or for as long as CTRL.cnv_reset is 1. The DAC
 bus goes to zero with blank high and stays there until the next pulse, which needs a new trigger with
@@ -852,3 +853,37 @@ The RTL is frozen at commit da5cfd7, the last one that changed ``rtl/``. The rou
 from it meets timing in every mode and corner at sign-off (run r15 in ``runs/``). From here on a
 change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, and
 its commit names that reason.
+
+
+Release 1.1: converter clock monitor
+====================================
+
+Release 1.1 is ECO 1 on the routed database of release 1.0. A clk_cnv that stops in IDLE or UPDATE went
+unseen in release 1.0 until a trigger started a pulse that the watchdog then aborted. The monitor lets
+the host see the loss before it triggers and refuses the trigger.
+
+The sequencer's watchdog counter counts core cycles since the last frame tick in every state. It
+restarts at each frame tick and stops at 134. While cnv_in_reset is 1 it is held, at 0 below 134 and at
+134 once the loss has been seen, so a converter reset never clears a lost clock; only a frame tick or
+rst_n does. STATUS.cnv_clock_ok is 1 while cnv_in_reset is 0 and the count is below 134.
+EVENTS.cnv_clock_lost is set in the cycle in which the count reaches 134, in any state, and IRQ_MASK
+bit 12 enables it onto irq. A trigger while cnv_clock_ok is 0 is ignored. The abort in PULSE and DRAIN
+is a level on "count at 134", so a trigger accepted in the very cycle in which the count gets there is
+aborted one cycle later. After a converter reset with clk_cnv running, the DAC side's first tick reaches
+the core about 10 core cycles after the reset request clears, before cnv_in_reset falls at about 18, so
+the first trigger after the reset still starts a pulse. *PTX interface* gives the register bits and the
+cases in which requests meet.
+
+The change touches three files: the sequencer (counter, monitor, trigger rule, abort), the register file
+(the three bits and the wider read multiplexer) and ptx_core's wiring. The pins, the pad ring, every other
+register bit, MBIST, test mode and what an abort does are unchanged.
+
+``rtl/`` stays as released, so ``make`` still rebuilds the release 1.0 database byte for byte. The RTL,
+model and testbench changes are patches in ``eco/`` that make applies to a copy under ``build/``, which
+is synthesized with release 1.0's settings. The ECO stage reads release 1.0's final database, brings in
+the fan-in cones of the registers whose next state changed from the new netlist (register names match),
+makes the new flops scan flops in a chain of their clock's group, places them with every other cell
+locked and routes the changed nets. It then repairs timing as release 1.0's ECO stage does, over every
+mode at both corners with the release 1.0 cells untouched, routes and extracts again, fills and streams
+the GDS. The level is ``ptx_eco1``, with its own sign-off configuration, the same limits, a frozen table
+against release 1.0's final layout and its own targets for the size of the change.
