@@ -140,3 +140,73 @@ reset-rules-selftest: tb/ptx_reset_rules.sv tests/cases/reset_rules_bad_tb.sv
 	grep -h 'reset rules: rst_n rose at .* after a spi_sclk edge' $(RESET_RULES_DIR)/sclk.log
 	grep -h 'reset rules: rst_n moved at .* in test mode, .* after a clk_core edge' $(RESET_RULES_DIR)/core.log
 	@echo "reset-rules-selftest: both bad inputs failed as expected (logs $(RESET_RULES_DIR))"
+
+# The read answer check on a bench of its own, which breaks the rule twice and keeps it once
+READ_ANSWER_SELFTEST_DIR = $(BUILD)/read_answer_selftest
+
+.PHONY: read-answer-selftest
+
+read-answer-selftest: tb/ptx_read_answer.sv tests/cases/read_answer_bad_tb.sv
+	mkdir -p $(READ_ANSWER_SELFTEST_DIR)
+	$(FOUR_STATE_SIM) --top read_answer_bad_tb --seed 1 $(abspath tests/cases/read_answer_bad_tb.sv tb/ptx_read_answer.sv) \
+	    +fault=none > $(READ_ANSWER_SELFTEST_DIR)/none.log 2>&1 || (tail -20 $(READ_ANSWER_SELFTEST_DIR)/none.log; exit 1)
+	grep -h 'read answer: 3 reads, 3 loads, .*, 0 faults' $(READ_ANSWER_SELFTEST_DIR)/none.log
+	for fault in late unstable; do \
+	    ! $(FOUR_STATE_SIM) --top read_answer_bad_tb --seed 1 $(abspath tests/cases/read_answer_bad_tb.sv tb/ptx_read_answer.sv) \
+	        +fault=$$fault > $(READ_ANSWER_SELFTEST_DIR)/$$fault.log 2>&1 || exit 1; \
+	done
+	grep -h 'read answer: no answer 60 core cycles after the read request' $(READ_ANSWER_SELFTEST_DIR)/late.log
+	grep -h 'read answer: rdata changed at .* after the answer at .* and before the load' \
+	    $(READ_ANSWER_SELFTEST_DIR)/unstable.log
+	@echo "read-answer-selftest: both bad inputs failed and the good one passed (logs $(READ_ANSWER_SELFTEST_DIR))"
+
+# The read answer check in every run of a release's bench: READ_ANSWER_DESIGN=design.json, or
+# eco/ptx_eco1.json after make eco1-src. It reaches inside the design, which the sign-off bench may not
+# do, since that bench also runs on flat netlists, so it is built here with its define, one simulation
+# a run of the bench with that run's plusargs.
+READ_ANSWER_DESIGN ?= design.json
+READ_ANSWER_DIR = $(BUILD)/read_answer/$(basename $(notdir $(READ_ANSWER_DESIGN)))
+
+# Sources with the check ahead of the bench top, and one command per run of the bench
+define READ_ANSWER_LISTS
+import json, pathlib, shlex, sys
+design = json.load(open(sys.argv[1]))
+folder = pathlib.Path(sys.argv[2])
+simulate = sys.argv[3]
+bench = design["bench"]
+top = [name for name in bench["files"] if name.endswith("/ptx_tb.sv")]
+if len(top) != 1:
+    sys.exit("read-answer: the bench has no ptx_tb.sv")
+check = str(pathlib.Path(top[0]).parent / "ptx_read_answer.sv")
+(folder / "sources.f").write_text("\n".join(design["files"] + bench["files"][:-1] + [check, bench["files"][-1]]) + "\n")
+period = design["clocks"][0]["period_ns"]
+commands = []
+for args in bench["plusargs"]:
+    name = args.replace("+", "").replace(" ", "_")
+    log = shlex.quote(str(folder / f"run.{name}"))
+    commands.append(f"{simulate} -DPTX_READ_ANSWER -f {folder}/kit/kit_models.f -f {folder}/sources.f --top ptx_tb"
+                    f" --seed 1 {args} +period_ns={period} > {log}.log 2>&1; echo $$? > {log}.status")
+(folder / "runs.txt").write_text("\n".join(commands) + "\n")
+endef
+export READ_ANSWER_LISTS
+
+.PHONY: read-answer
+
+read-answer: tb/ptx_read_answer.sv $(READ_ANSWER_DESIGN)
+	rm -rf $(READ_ANSWER_DIR)
+	mkdir -p $(READ_ANSWER_DIR)
+	sh tb/kit_models.sh $(abspath $(READ_ANSWER_DIR))/kit
+	python3 -c "$$READ_ANSWER_LISTS" $(READ_ANSWER_DESIGN) $(READ_ANSWER_DIR) "$(FOUR_STATE_SIM)"
+	xargs -P 4 -d '\n' -n 1 sh -c < $(READ_ANSWER_DIR)/runs.txt
+	@status=0; runs=0; \
+	for log in $(READ_ANSWER_DIR)/run.*.log; do \
+	    runs=$$((runs + 1)); \
+	    if test "$$(cat $${log%.log}.status)" = 0 && grep -q '^BENCH PASS' $$log && \
+	        grep -q '^read answer: .*, 0 faults$$' $$log; then \
+	        echo "read-answer: $$(basename $$log .log) passed, $$(grep -h '^read answer' $$log | cut -c14-)"; \
+	    else \
+	        echo "read-answer: $$(basename $$log .log) FAILED (log $$log)"; status=1; \
+	    fi; \
+	done; \
+	test $$runs = $$(wc -l < $(READ_ANSWER_DIR)/runs.txt) || { echo "read-answer: runs missing"; status=1; }; \
+	exit $$status

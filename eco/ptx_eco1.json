@@ -80,10 +80,10 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets,cnv_resets",
       "+test=fault",
-      "+test=clk_cnv_stop",
-      "+test=collisions",
+      "+test=clk_cnv_stop,cnv_monitor",
+      "+test=collisions,cnv_meet",
       "+test=loop_delay",
       "+test=long_gap",
       "+test=interp",

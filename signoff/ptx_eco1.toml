@@ -208,3 +208,19 @@ to_ns = "power_to_ns"
 what = "latch"
 names = ["*_lockup"]
 reason = "lockup latches where a scan chain changes clock within its group, at the converter and SPI roots that test mode muxes to the group clock"
+
+# Faults of ECO 1: each undoes one rule of the change in the patched copy, and the bench must fail.
+[[fault]]
+patch = "tests/faults/eco1_e1_edge_abort.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_e2_reset_clears_loss.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_trigger_ignores_monitor.patch"
+build = "make eco1-src"
+fails = "bench"

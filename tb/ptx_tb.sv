@@ -54,6 +54,22 @@ module ptx_tb;
         .test_mode(test_mode_in)
     );
 
+`ifdef PTX_READ_ANSWER
+    // The read answer check needs the register file's own signals. The sign-off bench also runs on flat netlists
+    // and may not reach inside the design, so this check is built only with its define (make read-answer).
+    ptx_read_answer read_answer (
+        .clk_core    (dut.u_core.u_regs.clk),
+        .rst_core_n  (dut.u_core.u_regs.rst_n),
+        .clk_spi     (dut.u_core.u_spi_slave.clk_spi),
+        .req_toggle  (dut.u_core.u_spi_slave.req_toggle),
+        .req_write   (dut.u_core.u_spi_slave.req_write),
+        .taken_toggle(dut.u_core.u_regs.toggle_seen),
+        .busy        (dut.u_core.u_regs.busy),
+        .rdata       (dut.u_core.u_regs.rdata),
+        .load        (dut.u_core.u_spi_slave.at_dummy_end && dut.u_core.u_spi_slave.cmd_read)
+    );
+`endif
+
     // Pins pass between the design and the interface in processes that wake on a change. Verilator does not carry
     // the class's interface writes into port connections, and it re-arms its interface triggers on every write, so
     // a direct output connection that the design rewrites in each pass does not converge.
