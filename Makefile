@@ -125,13 +125,15 @@ place-checks-selftest: $(call stage_db,place)
 # Four-state simulation: no control output is unknown once rst_n has acted
 .PHONY: reset-x
 
+RESET_X_DIR ?= $(BUILD)/reset_x
+RESET_X_RTL ?= $(RTL)
+
 reset-x:
-	tb/kit_models.sh
-	mkdir -p $(BUILD)/reset_x
-	cd $(BUILD_DIR)/reset_x && $(FOUR_STATE_SIM) -f $(abspath build/sim/kit_models.f) \
-	    $(abspath $(RTL)) $(abspath tb/ptx_reset_x_tb.sv) --top ptx_reset_x_tb --seed 1 > run.log 2>&1 \
+	sh tb/kit_models.sh $(abspath $(RESET_X_DIR))/kit
+	cd $(RESET_X_DIR) && $(FOUR_STATE_SIM) -f kit/kit_models.f \
+	    $(abspath $(RESET_X_RTL)) $(abspath tb/ptx_reset_x_tb.sv) --top ptx_reset_x_tb --seed 1 > run.log 2>&1 \
 	    || (tail -20 run.log; exit 1)
-	grep -q "RESET X CHECK PASS" $(BUILD)/reset_x/run.log
+	grep -q "RESET X CHECK PASS" $(RESET_X_DIR)/run.log
 
 # Sign-off runs
 SIGNOFF_CONFIG := signoff/ptx.toml
@@ -146,8 +148,9 @@ signoff-early: $(call stage_db,place)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN)_place.def --out $(BUILD)/signoff_early
 
 # Continuous integration: every step runs, then a summary
-CI_STEPS := signoff-function place place-checks place-checks-selftest equiv equiv-selftest signoff-early \
-    check-floorplan check-scan check-selftest reset-x reset-rules-selftest
+CI_STEPS := signoff-function signoff-function-eco1 place place-checks place-checks-selftest equiv equiv-selftest signoff-early \
+    check-floorplan check-scan check-selftest reset-x reset-rules-selftest read-answer read-answer-selftest \
+    read-answer-eco1
 
 .PHONY: ci
 
@@ -164,29 +167,93 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off: every stage to the GDS, the sign-off command, its shift-mode power variant, then
-# the project's own checks on the final layout. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# Whole sign-off of both levels: release 1.0 (ptx) and ECO 1 on its routed database (ptx_eco1).
+# Each level gets every stage to the GDS, the sign-off command, its shift-mode power variant and the
+# project's own checks on its final layout. The two levels run side by side on SIGNOFF_JOBS threads
+# each, and the last lines give each level's verdict. SIGNOFF_RECORD=--record renews the ECO's figures
+# in runs/signoff.csv; release 1.0's are recorded already and only compared, so that the two runs
+# never write the file at the same time (SIGNOFF_RECORD_PTX renews them).
 FINAL_DEF := $(BUILD)/final/$(DESIGN)_final.def
 SIGNOFF_SPEF := $(BUILD)/signoff_full/parasitics
 OWN_CHECKS := check-floorplan check-scan check-hold scan-sim scan-sim-selftest reset-x place-checks \
-    report-exceptions report-exceptions-selftest
+    report-exceptions report-exceptions-selftest read-answer read-answer-selftest
 SIGNOFF_RECORD ?=
+SIGNOFF_RECORD_PTX ?=
+SIGNOFF_JOBS ?= 7
 
-.PHONY: signoff signoff-shift-power
+.PHONY: signoff signoff-ptx signoff-shift-power
 
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full; \
+signoff: finish eco1-finish
+	status=0; \
+	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-ptx signoff-eco1 || status=1; \
+	for level in $(BUILD) $(ECO1_BUILD); do \
+	    grep -h '^SIGNOFF ' $$level/signoff_full.log || echo "SIGNOFF FAIL $$level: no verdict"; \
+	    tail -1 $$level/own_checks.txt; \
+	done; \
+	exit $$status
+
+signoff-ptx: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_PTX) --out $(BUILD)/signoff_full \
+	    > $(BUILD)/signoff_full.log 2>&1; \
 	    status=$$?; \
-	    $(MAKE) --no-print-directory signoff-shift-power || status=1; \
+	    cat $(BUILD)/signoff_full.log; \
+	    failed=; \
+	    $(MAKE) --no-print-directory signoff-shift-power || { status=1; failed=" signoff-shift-power"; }; \
 	    $(MAKE) --no-print-directory check-clocks CHECK_DEF=$(FINAL_DEF) \
 	        CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
-	        CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
+	        CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || { status=1; failed="$$failed check-clocks"; }; \
 	    for check in $(OWN_CHECKS); do \
-	        $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; \
+	        $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || { status=1; failed="$$failed $$check"; }; \
 	    done; \
+	    echo "own checks of $(DESIGN): $${failed:+failed:}$${failed:-all passed}" > $(BUILD)/own_checks.txt; \
 	    exit $$status
 
 # Power and IR drop of the random-pattern shift workload in mode shift
 signoff-shift-power: finish
 	signoff run $(SIGNOFF_CONFIG) -D power_test=shift_power -D power_mode=shift --only power,ir \
 	    --out $(BUILD)/signoff_shift_power
+
+# ECO 1 level: the sign-off command, its shift-mode power variant and the own checks on the ECO's
+# final layout. The floorplan check judges release 1.0's floorplan and reports the ECO's routed
+# utilization; the placement checks belong to the placement stage, which the ECO does not run.
+ECO1_CONFIG := signoff/ptx_eco1.toml
+ECO1_FINAL_DEF := $(ECO1_BUILD)/final/$(ECO1)_final.def
+ECO1_SPEF := $(ECO1_BUILD)/signoff_full/parasitics
+ECO1_OWN_CHECKS := check-floorplan check-scan check-hold scan-sim scan-sim-selftest reset-x report-exceptions \
+    read-answer
+ECO1_CHECK_VARS = CHECK_DEF=$(ECO1_FINAL_DEF) SCAN_SIM_DIR=$(ECO1_BUILD)/scan_sim \
+    RESET_X_DIR=$(ECO1_BUILD)/reset_x RESET_X_RTL="$(ECO1_RTL)" \
+    EXCEPTION_NETLIST=$(ECO1_BUILD)/final/$(ECO1)_final.v EXCEPTION_DIR=$(ECO1_BUILD)/exceptions \
+    EXCEPTION_CONFIG=$(ECO1_CONFIG) READ_ANSWER_DESIGN=eco/ptx_eco1.json
+
+.PHONY: signoff-eco1 signoff-shift-power-eco1 signoff-function-eco1
+
+signoff-eco1: eco1-finish
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO1_BUILD)/signoff_full \
+	    > $(ECO1_BUILD)/signoff_full.log 2>&1; \
+	    status=$$?; \
+	    cat $(ECO1_BUILD)/signoff_full.log; \
+	    failed=; \
+	    $(MAKE) --no-print-directory signoff-shift-power-eco1 || { status=1; failed=" signoff-shift-power-eco1"; }; \
+	    $(MAKE) --no-print-directory check-clocks CHECK_DEF=$(ECO1_FINAL_DEF) \
+	        CHECK_SPEF_SLOW=$(ECO1_SPEF)/slow_1p08V_125C.spef \
+	        CHECK_SPEF_FAST=$(ECO1_SPEF)/fast_1p32V_m40C.spef || { status=1; failed="$$failed check-clocks"; }; \
+	    for check in $(ECO1_OWN_CHECKS); do \
+	        $(MAKE) --no-print-directory $$check $(ECO1_CHECK_VARS) || { status=1; failed="$$failed $$check"; }; \
+	    done; \
+	    echo "own checks of $(ECO1): $${failed:+failed:}$${failed:-all passed}" > $(ECO1_BUILD)/own_checks.txt; \
+	    exit $$status
+
+signoff-shift-power-eco1: eco1-finish
+	signoff run $(ECO1_CONFIG) -D power_test=shift_power -D power_mode=shift --only power,ir \
+	    --out $(ECO1_BUILD)/signoff_shift_power
+
+# Function checks of the patched copy, as CI runs them
+signoff-function-eco1: eco1-src
+	signoff run $(ECO1_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(ECO1_BUILD)/signoff_function
+
+# The read answer check on the patched copy's bench
+.PHONY: read-answer-eco1
+
+read-answer-eco1: eco1-src
+	$(MAKE) --no-print-directory read-answer READ_ANSWER_DESIGN=eco/ptx_eco1.json

@@ -9,6 +9,8 @@ ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*.v))
 ECO1_SYNTH := $(ECO1_BUILD)/synth/$(ECO1)_synth.v
+# Instances whose RTL the change touches: only there may a point of the netlists' comparison stay undecided
+ECO1_CHANGED_SCOPES := u_core.u_sequencer. u_core.u_regs.
 ECO1_COPIED := $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.sh tb/models/*.v))
 
 .PHONY: eco1-src eco1-synth
@@ -38,3 +40,6 @@ $(ECO1_SYNTH): $(call stamp,eco1_synth) | $(ECO1_SRC)/applied
 	    SYNTH_NETLIST=$(abspath $@) \
 	    $(TIME) $(ECO1_BUILD)/synth/time.txt $(SYNTHESIZE) > $(ECO1_BUILD)/synth/synth.log 2>&1 \
 	    || (tail -20 $(ECO1_BUILD)/synth/synth.log; exit 1)
+
+# Layout of the ECO
+include flow/eco1.mk

@@ -91,16 +91,16 @@ VIEW_CHECK_FILES := ptx.lef $(VIEW_CORNER_NAMES:%=ptx_%.lib) ptx.v ptx_pg.v \
     $(VIEW_CORNER_NAMES:%=ptx_%.spef) $(VIEW_MODES:%=ptx_%.sdc)
 VIEWS_CHECKED ?= $(VIEWS)
 
-# Argument: folder of the views
+# Arguments: folder of the views, and the final DEF that they come from (release 1.0's if left out)
 define check_views
 	mkdir -p $(1)/check
 	rm -f $(1)/check/*.txt $(1)/check.txt
 	status=0; \
-	klayout -b -r flow/views_gds_check.py -rd gds=$(1)/ptx.gds -rd final_def=$(FINAL)/$(DESIGN)_final.def \
+	klayout -b -r flow/views_gds_check.py -rd gds=$(1)/ptx.gds -rd final_def=$(or $(2),$(FINAL)/$(DESIGN)_final.def) \
 	    -rd top=$(TOP) -rd line=$(1)/check/ptx.gds.txt > $(1)/check/ptx.gds.log 2>&1 || status=1; \
 	for file in $(VIEW_CHECK_FILES); do \
 	    VIEWS_DIR=$(abspath $(1)) VIEW_FILE=$$file CHECK_LINE=$(1)/check/$$file.txt \
-	        FINAL_DEF=$(FINAL)/$(DESIGN)_final.def THREADS=$(BACKEND_THREADS) \
+	        FINAL_DEF=$(or $(2),$(FINAL)/$(DESIGN)_final.def) THREADS=$(BACKEND_THREADS) \
 	        $(LAYOUT) flow/views_check.tcl > $(1)/check/$$file.log 2>&1 || status=1; \
 	done; \
 	for file in ptx.gds $(VIEW_CHECK_FILES); do \
