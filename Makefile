@@ -224,7 +224,7 @@ ECO1_OWN_CHECKS := check-floorplan check-scan check-hold scan-sim scan-sim-selft
 ECO1_CHECK_VARS = CHECK_DEF=$(ECO1_FINAL_DEF) SCAN_SIM_DIR=$(ECO1_BUILD)/scan_sim \
     RESET_X_DIR=$(ECO1_BUILD)/reset_x RESET_X_RTL="$(ECO1_RTL)" \
     EXCEPTION_NETLIST=$(ECO1_BUILD)/final/$(ECO1)_final.v EXCEPTION_DIR=$(ECO1_BUILD)/exceptions \
-    EXCEPTION_CONFIG=$(ECO1_CONFIG) READ_ANSWER_DESIGN=eco/ptx_eco1.json
+    EXCEPTION_CONFIG=$(ECO1_CONFIG) READ_ANSWER_DESIGN=eco/ptx_eco1.json HOLD_PATTERN="hold* eco1_hold*"
 
 .PHONY: signoff-eco1 signoff-shift-power-eco1 signoff-function-eco1
 

@@ -39,8 +39,11 @@ check-clocks:
 	done; \
 	exit $$status
 
+# Name patterns of the hold repair's buffers
+HOLD_PATTERN ?= hold*
+
 check-hold:
-	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) checks/hold_share.tcl
+	CHECK_DEF=$(CHECK_DEF) HOLD_PATTERN="$(HOLD_PATTERN)" $(CHECK_RUN) checks/hold_share.tcl
 
 check-selftest:
 	bash checks/selftest.sh

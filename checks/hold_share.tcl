@@ -4,6 +4,7 @@ set check_name hold_share
 source [file join [file dirname [info script]] common.tcl]
 
 set def_file [input_file CHECK_DEF build/ptx/place/ptx_place.def]
+# One or more name patterns of the hold repair's buffers (the ECO's take the prefix eco1_)
 set pattern [setting HOLD_PATTERN hold*]
 set limit [setting HOLD_LIMIT_PCT 10.0]
 set sram_budget [setting SRAM_HOLD_BUDGET_PCT 3.0]
@@ -18,8 +19,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + [master_area $master]}]
-    if {[string match $pattern [plain [$inst getName]]]} {
-        dict set hold [$inst getName] $inst
+    foreach one $pattern {
+        if {[string match $one [plain [$inst getName]]]} {
+            dict set hold [$inst getName] $inst
+        }
     }
 }
 if {$cell_area == 0.0} {
