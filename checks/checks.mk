@@ -213,3 +213,35 @@ read-answer: tb/ptx_read_answer.sv $(READ_ANSWER_DESIGN)
 	done; \
 	test $$runs = $$(wc -l < $(READ_ANSWER_DIR)/runs.txt) || { echo "read-answer: runs missing"; status=1; }; \
 	exit $$status
+
+# The kit's antenna deck on a GDS, which judges the nets from the core into the output pads that the
+# sign-off's antenna check leaves out (the pads' LEF has no gate area). ANTENNA_GDS and ANTENNA_DEF
+# name the layout, release 1.0's by default; the deck runs in ANTENNA_DIR on ANTENNA_PARTS cores.
+ANTENNA_GDS ?= $(BUILD)/final/$(DESIGN)_final.gds
+ANTENNA_DEF ?= $(BUILD)/final/$(DESIGN)_final.def
+ANTENNA_DIR ?= $(BUILD)/antenna_deck
+ANTENNA_PARTS ?= 4
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: antenna-deck antenna-deck-selftest
+
+antenna-deck:
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	$(TIME) $(ANTENNA_DIR)/time.txt python3 $(KIT_DRC) --path=$(abspath $(ANTENNA_GDS)) --topcell=$(TOP) --antenna_only \
+	    --mp=$(ANTENNA_PARTS) --run_dir=$(abspath $(ANTENNA_DIR)) > $(ANTENNA_DIR)/deck.log 2>&1 \
+	    || (tail -20 $(ANTENNA_DIR)/deck.log; exit 1)
+	status=0; python3 checks/antenna_markers.py $(ANTENNA_DIR) $(ANTENNA_DEF) > $(ANTENNA_DIR)/markers.txt 2>&1 \
+	    || status=1; cat $(ANTENNA_DIR)/markers.txt; exit $$status
+
+# A report with one marker in the pad ring and one in the core must fail, and a missing one too
+antenna-deck-selftest: checks/antenna_markers.py tests/cases/antenna_marker.lyrdb
+	rm -rf $(BUILD)/antenna_selftest
+	mkdir -p $(BUILD)/antenna_selftest/bad $(BUILD)/antenna_selftest/none
+	cp tests/cases/antenna_marker.lyrdb $(BUILD)/antenna_selftest/bad/bad_antenna.lyrdb
+	! python3 checks/antenna_markers.py $(BUILD)/antenna_selftest/bad $(ANTENNA_DEF) > $(BUILD)/antenna_selftest/bad.log 2>&1
+	grep -q '1 markers of A.a in the pad ring' $(BUILD)/antenna_selftest/bad.log
+	grep -q '1 markers of A.a in the core' $(BUILD)/antenna_selftest/bad.log
+	! python3 checks/antenna_markers.py $(BUILD)/antenna_selftest/none $(ANTENNA_DEF) > $(BUILD)/antenna_selftest/none.log 2>&1
+	grep -q '0 antenna reports' $(BUILD)/antenna_selftest/none.log
+	@echo "antenna-deck-selftest: the report with two markers and the missing report failed as expected"

@@ -20,8 +20,9 @@ proc pad_output {port} {
     error "scan: no input pad on $port"
 }
 
-# Scan inputs that a net reaches through buffers and inverters, each with the pin on the net where
-# its path starts: flop SCD pins, lockup latches that lead on, and scan-out multiplexer inputs
+# Scan inputs that a net reaches through buffers and inverters: flop SCD pins, lockup latches that
+# lead on, and scan-out multiplexer inputs. Each comes with its path, the input pins from the one on
+# the net to the scan input itself.
 proc scan_hops {net {depth 0}} {
     set hops {}
     if {$net eq "NULL" || $depth > 50} {
@@ -35,18 +36,39 @@ proc scan_hops {net {depth 0}} {
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD"} {
-            lappend hops [list $iterm $inst flop]
+            lappend hops [list [list $iterm] $inst flop]
         } elseif {$pin eq "A1" && [string match *u_scan_out_mux* [$inst getName]]} {
-            lappend hops [list $iterm $inst out]
+            lappend hops [list [list $iterm] $inst out]
         } elseif {$pin eq "D" && [string match sg13g2_dllrq_* $master]} {
-            lappend hops [list $iterm $inst latch]
+            lappend hops [list [list $iterm] $inst latch]
         } elseif {[regexp {^sg13g2_(buf_|dlygate|dlyb|inv_)} $master]} {
             foreach hop [scan_hops [[$inst getFirstOutput] getNet] [expr {$depth + 1}]] {
-                lappend hops [list $iterm [lindex $hop 1] [lindex $hop 2]]
+                lappend hops [list [concat [list $iterm] [lindex $hop 0]] [lindex $hop 1] [lindex $hop 2]]
             }
         }
     }
     return $hops
+}
+
+# The first pin of a scan path from which on the path serves scan alone: every buffer or inverter
+# after it drives nothing but the next pin of the path. A buffer that also feeds logic stays on the
+# flop whose output it carries.
+proc scan_cut {path} {
+    set last [expr {[llength $path] - 1}]
+    for {set k 0} {$k < $last} {incr k} {
+        set alone 1
+        for {set j $k} {$j < $last} {incr j} {
+            set net [[[[lindex $path $j] getInst] getFirstOutput] getNet]
+            if {[llength [loads_of $net]] != 1} {
+                set alone 0
+                break
+            }
+        }
+        if {$alone} {
+            return [lindex $path $k]
+        }
+    }
+    return [lindex $path $last]
 }
 
 # Chains from the adc_data pads to the scan-out multiplexers
@@ -125,10 +147,13 @@ foreach name [new_registers] {
     if {[llength $hops] != 1} {
         error "scan: [$sibling getName] has [llength $hops] scan hops"
     }
-    set hop [lindex [lindex $hops 0] 0]
+    set path [lindex [lindex $hops 0] 0]
+    set hop [scan_cut $path]
+    set cut_net [$hop getNet]
     $hop disconnect
     $hop connect [dict get $nets Q]
     [$flop findITerm SCD] connect $sibling_q
+    note "[plain_name $name] drives [[$hop getInst] getName]/[[$hop getMTerm] getName], pin [expr {[lsearch $path $hop] + 1}] of [llength $path] on the scan path"
 
     set enable [[$sibling findITerm SCE] getNet]
     if {[llength [loads_of $enable]] >= $fanout_limit} {
@@ -141,7 +166,7 @@ foreach name [new_registers] {
         }
     }
     [$flop findITerm SCE] connect $enable
-    foreach net [list $sibling_q [dict get $nets Q] $enable] {
+    foreach net [list $sibling_q [dict get $nets Q] $enable $cut_net] {
         dict set touched [$net getName] 1
     }
     dict incr ::chain_length $chain
