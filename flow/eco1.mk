@@ -138,3 +138,12 @@ $(ECO1_VIEWS)/ptx.gds: $(ECO1_FINAL_GDS)
 eco1-frozen-config: $(ECO1_FINAL_GDS)
 	python3 flow/eco1_frozen.py --config $(ECO1_FINAL)/frozen_except.toml $(ECO1_CONFIG)
 	git diff --stat -- $(ECO1_CONFIG)
+
+# Routed picture of the ECO's layout, which doc/images/ptx_eco1_route.png is a copy of
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_FINAL)/$(ECO1)_final.png
+
+$(ECO1_FINAL)/$(ECO1)_final.png: $(ECO1_FINAL_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_FINAL)/$(ECO1)_final.def PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=2.5 openroad -exit flow/picture.tcl > $(ECO1_FINAL)/picture.log 2>&1
