@@ -35,7 +35,10 @@ endef
 
 # Import
 # The changed points come from the equivalence of the two synthesized netlists, the cones from the
-# new one.
+# new one. The same patch applied to release 1.0's synthesized netlist gives the ECO netlist, which
+# the sign-off's equivalence check compares the layout with: the new netlist's own multiplier is
+# built differently, and its product points stay undecided against the layout's.
+ECO1_ECO_NETLIST := $(ECO1_BUILD)/import/$(ECO1)_eco.v
 ECO1_IMPORT_INPUTS := flow/eco1_import.tcl flow/eco1_cones.py flow/eco1_netlist.py tools/eco1_changed.sh \
     $(SYNTH_NETLIST) $(ECO1_SYNTH) $(ECO1_COMMON)
 $(eval $(call eco1_content_stamp,import,$(ECO1_IMPORT_INPUTS),$(ECO1_CHANGED_SCOPES)))
@@ -53,6 +56,7 @@ $(call eco1_db,import): $(call eco1_stamp,import) $(FINAL_GDS) $(ECO1_SYNTH)
 	python3 flow/eco1_cones.py $(ECO1_SYNTH) $(ECO1_BUILD)/import/changed.txt $(ECO1_BUILD)/import/patch.txt \
 	    > $(ECO1_BUILD)/import/cones.log
 	head -1 $(ECO1_BUILD)/import/cones.log
+	python3 flow/eco1_netlist.py patch $(SYNTH_NETLIST) $(ECO1_BUILD)/import/patch.txt $(ECO1_ECO_NETLIST)
 	$(call eco1_layout,import,import)
 
 # Scan, placement, routing, timing repair and the removal of the unloaded inverter

@@ -206,8 +206,139 @@ def comparison_copies(old_path, new_path, points_path, golden_out, candidate_out
     print(f"comparison copies: {len(placeholders)} new registers, {len(ties)} pins tied low")
 
 
+# ECO netlist
+# Release 1.0's synthesized netlist with the import's patch applied as the import step applies it to
+# the routed database: the new registers and cone gates added, the changed registers' data pins moved
+# onto the cones, and the gates that are left without a load swept, starting from the nets that the
+# data pins left. Its lane multiplier has release 1.0's structure, as the layout has.
+def patch_netlist(old_path, patch_path, output, lef_root):
+    library = Library(kit_lefs(lef_root))
+    old = Netlist(old_path)
+    old.index(library)
+    added = {}          # name -> (master, {pin: net})
+    reconnects = {}     # (cell, pin) -> net
+    sweep = []
+
+    def words_of(line):
+        return re.findall(r"\{([^{}]*)\}", line)
+
+    def target(kind, rest):
+        if kind == "net":
+            return rest[0]
+        if kind == "pin":
+            cell, pin = rest
+            if cell in old.cells:
+                return old.cells[cell].pins[pin]
+            raise ValueError(f"patch: no cell {cell} in {old_path}")
+        if kind == "port":
+            return rest[0]
+        if kind == "like":
+            for name in rest:
+                if name in old.cells:
+                    return None, name
+            raise ValueError(f"patch: none of the registers {rest[:3]} is in {old_path}")
+        raise ValueError(f"patch: unknown target {kind}")
+
+    for line in open(patch_path):
+        words = words_of(line)
+        if not words:
+            continue
+        kind = words[0]
+        if kind in ("register", "cell"):
+            added[words[1]] = (words[2], {})
+        elif kind == "connect":
+            cell, pin, how = words[1], words[2], words[3]
+            net = target(how, words[4:])
+            if isinstance(net, tuple):
+                net = old.cells[net[1]].pins[pin]
+            added[cell][1][pin] = net
+        elif kind == "reconnect":
+            cell, pin, how = words[1], words[2], words[3]
+            net = target(how, words[4:])
+            sweep.append(old.cells[cell].pins[pin])
+            reconnects[(cell, pin)] = net
+        else:
+            raise ValueError(f"patch: cannot read line: {line.strip()}")
+
+    # loads after the patch, by net
+    loads = {}
+    for cell in old.cells.values():
+        for pin, net in cell.pins.items():
+            if library.direction(cell.master, pin) != "OUTPUT":
+                loads.setdefault(net, set()).add((cell.name, pin))
+    for (cell, pin), net in reconnects.items():
+        loads[old.cells[cell].pins[pin]].discard((cell, pin))
+        loads.setdefault(net, set()).add((cell, pin))
+    for name, (master, pins) in added.items():
+        for pin, net in pins.items():
+            if library.direction(master, pin) != "OUTPUT":
+                loads.setdefault(net, set()).add((name, pin))
+
+    def sweepable(cell):
+        master = cell.master
+        if not master.startswith("sg13g2_") or master.startswith("sg13g2_IOPad") or is_register(master):
+            return False
+        if re.match(r"sg13g2_(dl[lh]|\w*gcp|sighold|antenna|fill|decap)", master):
+            return False
+        for pin, net in cell.pins.items():
+            if library.direction(master, pin) == "OUTPUT" and (loads.get(net) or net in old.ports):
+                return False
+        return True
+
+    removed = set()
+    while sweep:
+        net = sweep.pop()
+        if loads.get(net) or net in old.ports or net not in old.driver:
+            continue
+        name, _pin = old.driver[net]
+        cell = old.cells[name]
+        if name in removed or not sweepable(cell):
+            continue
+        removed.add(name)
+        for pin, other in cell.pins.items():
+            if library.direction(cell.master, pin) != "OUTPUT":
+                loads.get(other, set()).discard((name, pin))
+                sweep.append(other)
+
+    # text: removed cells out, data pins moved, new nets and cells at the end
+    text = open(old_path).read()
+    head = text.index(";", text.index("module")) + 1
+    tail = text.rindex("endmodule")
+    by_cell = {}
+    for (cell, pin), net in reconnects.items():
+        by_cell.setdefault(cell, {})[pin] = net
+    kept = []
+    for statement in text[head:tail].split(";"):
+        match = STATEMENT.match(re.sub(r"/\*.*?\*/", "", statement, flags=re.S))
+        if match and plain(match.group(2)) in removed:
+            continue
+        if match and plain(match.group(2)) in by_cell:
+            for pin, net in by_cell[plain(match.group(2))].items():
+                statement, count = re.subn(r"\.%s\s*\(\s*(\\\S+|[^()\s]*)\s*\)" % re.escape(pin),
+                                           f".{pin}({escaped(net)})", statement)
+                if count != 1:
+                    raise ValueError(f"patch: {match.group(2)} has no pin {pin}")
+        kept.append(statement)
+    known = set(old.driver) | set(old.loads) | set(old.ports)
+    new_nets = sorted({net for _master, pins in added.values() for net in pins.values()} - known)
+    extra = "".join(f"\n  wire {escaped(net)};" for net in new_nets)
+    for name, (master, pins) in sorted(added.items()):
+        connections = ",\n    ".join(f".{pin}({escaped(net)})" for pin, net in sorted(pins.items()))
+        extra += f"\n  {master} {escaped(name)} (\n    {connections}\n  );"
+    body = ";".join(kept)
+    with open(output, "w") as out:
+        out.write(f"// ECO netlist of release 1.1: written by flow/eco1_netlist.py from {old_path} and {patch_path}\n")
+        out.write(text[:head] + body + extra + "\n" + text[tail:])
+    print(f"eco netlist: {len(added)} cells added, {len(reconnects)} data pins moved, {len(removed)} gates swept, "
+          f"{len(new_nets)} new nets")
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 8 and sys.argv[1] == "copies":
         comparison_copies(*sys.argv[2:])
+    elif len(sys.argv) == 5 and sys.argv[1] == "patch":
+        import os
+        patch_netlist(*sys.argv[2:], os.environ["PDK_ROOT"])
     else:
-        sys.exit("usage: eco1_netlist.py copies OLD.v NEW.v POINTS.txt GOLDEN_OUT.v CANDIDATE_OUT.v ADDED_OUT.txt")
+        sys.exit("usage: eco1_netlist.py copies OLD.v NEW.v POINTS.txt GOLDEN_OUT.v CANDIDATE_OUT.v ADDED_OUT.txt\n"
+                 "       eco1_netlist.py patch OLD.v PATCH.txt OUT.v")

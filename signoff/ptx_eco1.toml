@@ -10,7 +10,9 @@ patience = 4
 extra_rules = true
 
 [files]
-synth = "build/ptx_eco1/synth/ptx_eco1_synth.v"
+# The ECO netlist: release 1.0's synthesized netlist with the cones of the new synthesis that the ECO
+# brings in (flow/eco1_netlist.py patch), which the layout implements
+synth = "build/ptx_eco1/import/ptx_eco1_eco.v"
 def = "build/ptx_eco1/final/ptx_eco1_final.def"
 gds = "build/ptx_eco1/final/ptx_eco1_final.gds"
 
