@@ -14,12 +14,16 @@ eco1_db = $(ECO1_BUILD)/$(1)/$(ECO1)_$(1).odb
 eco1_stamp = $(ECO1_BUILD)/stamps/$(1).sha
 ECO1_COMMON := flow/eco1_setup.tcl flow/setup.tcl
 
-# Content stamps of the steps, kept beside their databases
+# Content stamps of the steps, kept beside their databases. A file that cannot be read fails the
+# stamp, and the built files among the inputs are made before it.
 # Arguments: step, files, settings
 define eco1_content_stamp
-$(call eco1_stamp,$(1)): FORCE
+$(call eco1_stamp,$(1)): FORCE $(filter build/% $(abspath build)/%,$(2))
 	@mkdir -p $$(dir $$@)
-	@{ cat $(2); echo "$(3)"; } | sha256sum > $$@.new
+	@cat $(2) > $$@.in
+	@echo "$(3)" >> $$@.in
+	@sha256sum < $$@.in > $$@.new
+	@rm $$@.in
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
