@@ -173,3 +173,80 @@ or the flow.
        flag, as the first ADC frame whose adc_frame comes in the same cycle as dac_frame of pulse frame
        0 or later, and capture is armed well before the first DAC frame.
      - ``+test=adc_phases`` (all 25 phases)
+
+
+ECO 1, converter clock monitor (release 1.1)
+--------------------------------------------
+
+The change of release 1.1 (*PTX specification*, section "Release 1.1: converter clock monitor") was
+reviewed in the same way against the requirements, the plan's ECO section and release 1.0's interface,
+plan and RTL, working cases through the change. E1 to E3 are its findings. E4 and E5 were found while
+the ECO was built (run r24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - clk_cnv stops in IDLE with its last frame tick in cycle T. In cycle T+134 the count reads 133,
+       cnv_clock_ok is still 1 and a trigger starts a pulse. The count then stops at 134, but an abort
+       taken only when the count steps from 133 never fires, so pulse_active stays high, and if clk_cnv
+       returns the DAC side sends the whole pulse late.
+     - high
+     - The abort is a level: a pulse in PULSE or DRAIN is aborted whenever the count stands at 134.
+     - ``+test=collisions,cnv_meet`` (a trigger one cycle before, in and one cycle after the cycle
+       in which the count reaches 134); the sign-off's fault ``eco1_e1_edge_abort``, which takes the
+       abort on the count's step alone, fails that run
+   * - E2
+     - clk_cnv stops in PULSE, the watchdog aborts and the 16-cycle reset stretch follows. With the
+       count restarted when cnv_in_reset falls, cnv_clock_ok reads 1 for 134 cycles although clk_cnv is
+       still stopped, and a trigger then starts a pulse (and swaps a valid shadow bank) that is aborted
+       again. The host's own cnv_reset does the same.
+     - medium
+     - A count at 134 is held through a converter reset and cleared only by a frame tick or rst_n.
+       With clk_cnv running the first tick arrives about 10 core cycles after the request clears,
+       before cnv_in_reset falls at about 18, so the first trigger after the reset still starts.
+     - ``+test=resets,cnv_resets``, ``+test=clk_cnv_stop,cnv_monitor`` and
+       ``+test=collisions,cnv_meet`` (triggers after the abort's stretch and after a host
+       cnv_reset with clk_cnv stopped, clk_cnv restarted inside the reset); the sign-off's fault
+       ``eco1_e2_reset_clears_loss``, which clears the count in a converter reset, fails all three
+   * - E3
+     - The new STATUS and EVENTS bits widen the regs read multiplexer, which missed setup by 0.330 ns
+       at the slow corner in release 1.0 before its routed ECO's repair (runs r09, r10, r11, r14). The
+       new scan hops and a capture path from group 2 into group 0 need hold buffers. An ECO that only
+       places and routes the changed cones would leave these paths unrepaired.
+     - medium
+     - The ECO stage ends with release 1.0's extraction and repair over every mode at both corners,
+       with the release 1.0 cells untouched, and routes and extracts again. The added buffers count in
+       the change's targets.
+     - the ECO stage's repair (run r24: func setup at the slow corner from -0.385 to +0.065 ns in
+       the stage's own timing, 67 cells added, no release 1.0 cell resized); the sign-off slack of
+       ``ptx_eco1`` in run r25 (func setup +0.285 ns at the slow corner against +0.350 in release 1.0, capture +0.346, hold +0.072 ns at the fast corner), with the goals on the cells added
+   * - E4
+     - The ECO's scan step joins a new flop to a chain by moving the first pin of the scan path
+       after a chained flop. Where that pin is the input of a buffer that also carries the flop's
+       output to logic, the logic is moved onto the new flop: ``events[12]`` took over
+       rebuffer23184, which carries ``step_shift[1]`` into the correlation lane, and 65 registers of
+       the lane no longer matched the netlist.
+     - high
+     - The stitch moves the first pin from which the path serves scan alone, here the next flop's
+       scan input.
+     - the sign-off's equiv check of ``ptx_eco1``, which failed on the first layout and passed
+       after the fix (r24, r25); the project's scan check and scan simulation do not see logic
+       and passed on both
+   * - E5
+     - The sign-off's equiv check compares the layout with the synthesized netlist. The ECO's
+       netlist is a separate flat synthesis, whose correlation-lane multiplier is built unlike the
+       one that the layout keeps from release 1.0: 141 product registers stay undecided, and an
+       undecided point fails the check.
+     - medium
+     - The import's patch is also applied to release 1.0's synthesized netlist, and that ECO netlist
+       is the configuration's ``files.synth``; the RTL check compares the layout with the patched
+       RTL.
+     - sign-off equiv of ``ptx_eco1`` (r24: 6 of 6 in 96 s; r25)
+

@@ -887,3 +887,38 @@ locked and routes the changed nets. It then repairs timing as release 1.0's ECO 
 mode at both corners with the release 1.0 cells untouched, routes and extracts again, fills and streams
 the GDS. The level is ``ptx_eco1``, with its own sign-off configuration, the same limits, a frozen table
 against release 1.0's final layout and its own targets for the size of the change.
+
+Verification of release 1.1
+---------------------------
+
+The patched copy runs the same twelve runs of the bench, with three new parts joined to existing runs,
+since the sign-off takes at most twelve. Every release 1.0 run passes on the patched copy unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks added for release 1.1
+   * - ``+test=clk_cnv_stop,cnv_monitor``
+     - clk_cnv stopped in IDLE and in UPDATE: cnv_clock_ok falls, cnv_clock_lost and irq rise at the
+       same core cycle after the last frame tick each time, the trigger is ignored, the update goes on
+       and takes as long; clk_cnv restarted: cnv_clock_ok again and the next trigger starts; pauses in
+       IDLE that put ticks 132 core cycles apart (no event) and 136 apart (the event)
+   * - ``+test=collisions,cnv_meet``
+     - a trigger one cycle before, in and one cycle after the cycle in which the count reaches 134,
+       against the model's pulse length and events (E1); the watchdog abort in that cycle and triggers
+       after the abort's reset stretch with clk_cnv still stopped (E2); a host clear of
+       cnv_clock_lost against its set
+   * - ``+test=resets,cnv_resets``
+     - the first trigger after a host cnv_reset with clk_cnv running; the loss kept through a host
+       cnv_reset while clk_cnv stays stopped, and clk_cnv restarted before the reset ends (E2); clk_cnv
+       stopped just before a host cnv_reset; clk_cnv never started after rst_n; rst_n alone in a pulse
+       and a read with a trigger in the first core cycle after it; a read in the first core cycle
+       after cnv_in_reset falls at the end of an abort's stretch
+
+Three faults in the sign-off configuration of ``ptx_eco1`` each undo one rule in a copy of the RTL
+patch: the abort taken only on the count's step (E1), the count cleared by a converter reset (E2), and
+the trigger rule without cnv_clock_ok. Each must fail the bench. The read-answer assertion
+(``tb/ptx_read_answer.sv``, ``make read-answer``) runs in every run of both benches and judges the
+register file's read answer against its load on the SPI side: the timing argument of run r18, written
+within 60 core cycles of the request and held until the load, is watched rather than assumed.

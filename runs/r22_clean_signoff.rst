@@ -24,7 +24,12 @@ the project's checks and the documents.
     rebuilt, levels, faults, record
 
 Lock is not applicable in a clone outside the project's usual place, where the sign-off finds no
-locked copy to compare with; the limits file itself is the one committed.
+locked copy to compare with; the limits file itself is the one committed. That holds only for a
+clone without the lock beside it. A clean clone of 14d66df with the lock beside it ran ``make
+signoff`` (122 minutes) and reproduced this run: record 18 of 18, every figure equal, mutants open
+at 23 of 30 and every own check passed. Its verdict was SIGNOFF FAIL on the lock check alone,
+because the lock had gained ``rtl/`` and ``signoff/ptx_eco1.limits.toml`` while it ran; ``rtl/``
+matched, and the limits file was then copied in (commit aecde8f).
 Record is not applicable because the run wrote the figures.
 
 .. list-table::

@@ -263,3 +263,14 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - 0 (sign-off DRC)
      - 1.193
      - `r23_release.rst`
+   * - r24 ECO 1
+     - 5e1c31c to 72041f9
+     - ECO layout and sign-off checks by --only
+     - 60,581 (sign-off synth_cells, ECO netlist)
+     - +0.065 (ECO stage's own timing, func, slow)
+     - 0
+     - +0.072 (stage)
+     - 0
+     - 0 (router)
+     - n/a
+     - `r24_eco1.rst`
