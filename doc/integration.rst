@@ -98,8 +98,10 @@ it, so clk_cnv must run before the first trigger. We start the chip in this orde
      -
 
 STATUS.cnv_in_reset follows the core side of the converter FIFOs, which leaves reset on clk_core.
-It falls 16 core cycles after that side leaves reset, whether clk_cnv runs or not. A clk_cnv that
-is stopped in IDLE is not detected, and the watchdog then aborts the next pulse.
+It falls 16 core cycles after that side leaves reset, whether clk_cnv runs or not. In release 1.0 a
+clk_cnv that is stopped in IDLE is not detected, and the watchdog then aborts the next pulse. Release
+1.1 detects it (section "Release 1.1" below): in step 4 the host also waits for STATUS.cnv_clock_ok
+= 1, which needs a running clk_cnv, and a trigger while it reads 0 is ignored.
 
 To stop clk_cnv, the host waits for IDLE, writes CTRL.cnv_reset = 1 and then the board stops the
 clock. The converter domain stays in reset with dac_data at 0 and blank high, and triggers are
@@ -658,23 +660,71 @@ empty or not read back cleanly.
        clocks. Read them with ``ptx.v`` and the SPEF of a corner.
 
 
-Open at this release
-====================
+Release 1.1
+===========
 
-PTX is not signed off. The sign-off of run r22, ``make signoff`` from a clean clone, passed all
-checks but one, as r15 did on the same layout. The release bars (run r20) fail only on that one.
+Release 1.1 is ECO 1 on the routed layout of release 1.0: the converter clock monitor of *PTX
+specification*, section "Release 1.1: converter clock monitor". The pins, pads, die, keep-out,
+supplies, scan ports, chains and test modes are those of release 1.0, and so is every register bit
+but three:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
+   * - Register
+     - Bit
+     - Release 1.1
+   * - STATUS
+     - 8, cnv_clock_ok
+     - 1 while cnv_in_reset is 0 and the monitor's count is below 134. With the last frame tick in
+       core cycle T and none after it, it reads 0 from cycle T+135 and stays 0 through converter
+       resets until a frame tick or rst_n.
+   * - EVENTS
+     - 12, cnv_clock_lost
+     - set in cycle T+134, in any state, once for each loss; cleared by writing 1
+   * - IRQ_MASK
+     - 12
+     - enables cnv_clock_lost onto irq
+
+A trigger while cnv_clock_ok is 0 is ignored (EVENTS.trigger_ignored), so host software should read
+STATUS.cnv_clock_ok, or unmask bit 12, before it triggers. A pulse whose converter clock is lost is
+aborted as in release 1.0, and a trigger in the very cycle in which the count reaches 134 starts a
+pulse that is aborted one cycle later. The order of start-up and of stopping clk_cnv is unchanged;
+after a restart of clk_cnv the first frame tick sets cnv_clock_ok again. Software written for release
+1.0 runs unchanged as long as it leaves IRQ_MASK bit 12 at 0, except that a trigger with clk_cnv
+stopped is now ignored instead of starting a pulse that the watchdog aborts.
+
+``make views`` writes the views of the release 1.1 layout beside those of release 1.0, under
+``build/ptx_eco1/views/``, with the same file names, corners and modes and the same read-back. The
+LEF abstract and the pinout are unchanged; the netlists, SPEF, Liberty and SDC views follow the
+ECO's cells and wires.
+
+Open at this release
+====================
+
+Neither release is signed off. Release 1.0's run r22, ``make signoff`` from a clean clone, passed
+all checks but the mutant check, as r15 did on the same layout, and r23 repeated it; the release
+bars (run r20) fail only on that one. Release 1.1's run r25 ran both levels from a clean clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Item
      - Figure
      - Run
-   * - mutant check
+   * - 1.0 and 1.1
+     - mutant check
      - 23 of 30 mutants caught (77%) against 26 needed (85%), the control draw 17 of 20. Run r17
        traced each survivor to where it stops, and none reaches a pin under stimulus that the
-       specification allows.
-     - r22
+       specification allows. The patched copy of release 1.1 gives the same draw and the same seven
+       survivors, none in the changed code.
+     - r22, r25
+   * - 1.1
+     - sign-off verdict of ``ptx_eco1``
+     - not known when this was written: 27 checks passed and the mutant check is open as above; the
+       drc check with the kit's extra rule decks had not ended
+     - r25
 
 The reason for each surviving mutant is kept in ``signoff/pending``. The sign-off also leaves some
 things unchecked, and the integrator should know them:
@@ -683,16 +733,31 @@ things unchecked, and the integrator should know them:
    :header-rows: 1
 
    * - Unchecked
-     - Why
-   * - the kit's extra DRC rule decks
-     - left out of the sign-off because they took over an hour on this die (run r09)
+     - Why, and what stands in
+   * - antenna rules on the nets from the core into the output pads
+     - the pads' LEF (sg13g2_IOPadOut16mA and sg13g2_IOPadOut30mA) gives no gate area, so the
+       sign-off's antenna check leaves their inputs out. The kit's antenna deck on the GDS
+       (``make antenna-deck``) judges every net of the layout, pad inputs included: 0 markers on
+       release 1.0's GDS and 0 on release 1.1's (run r24)
+   * - the kit's extra DRC rule decks on release 1.0
+     - left out of release 1.0's sign-off because they took over an hour on this die (run r09);
+       release 1.1's sign-off runs them (r25)
    * - IR drop of IOVDD and IOVSS, and the current of the pad cells
      - outside the sign-off's IR analysis
    * - glitch power
      - the workloads' activity comes from runs without cell delays
-   * - 383 of 32,988 compare points of the RTL check (the correlation lane's basis multiplier)
-     - checked on 20,000 random cycles rather than proved (r22)
+   * - 383 of 32,988 compare points of the RTL check (the correlation lane's basis products)
+     - checked on 64 runs of 20,000 random cycles rather than proved (r22; 383 of 32,997 in r25)
+   * - four crossings listed with a reason but not verified structurally: adc_data, rst_n (twice)
+       and the register file's read answer
+     - the crossing check takes them on the reason given. The read answer is watched in every run of
+       the bench by the read-answer assertion (``make read-answer``), which rests on the bench's
+       stimulus; adc_data and rst_n rest on the board's timing in *PTX interface*
+   * - the ECO's search for changed points
+     - 20 (r24) and 24 (r25) product points of the lane stayed undecided between the two
+       syntheses within the 900 s budget and were taken as unchanged; the sign-off's equiv and RTL
+       checks judge the ECO layout again
    * - the longest clk_core period of 7.81 ns
      - derived from the frame job, not simulated
    * - production scan patterns
-     - none are part of the release
+     - none are part of either release

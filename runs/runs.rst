@@ -274,3 +274,14 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - 0 (router)
      - n/a
      - `r24_eco1.rst`
+   * - r25 release 1.1
+     - 72041f9
+     - make signoff (both levels) and make views, clean clone, recorded
+     - 60,375 (ptx); 60,581 (ptx_eco1, ECO netlist)
+     - +0.306 (ptx, capture, slow); +0.285 (ptx_eco1, func, slow)
+     - 0
+     - +0.072
+     - 0
+     - ptx 0; ptx_eco1 not ended when written
+     - 1.193 (ptx); 1.195 (ptx_eco1)
+     - `r25_release_1p1.rst`
