@@ -118,6 +118,7 @@ workload 0.46% (VSS).
 While the drc check ran, the own checks were run in the working tree on the ECO layout, whose final
 DEF is byte for byte this run's, with this run's parasitics for the clock check: floorplan (51.16% at
 the floorplan, 53.88% routed), scan (16 chains of 599 to 610 flops, 1.8% apart, groups 25.2 / 24.9 /
-25.2 / 24.8%), hold share (1.32%, 0.66% on SRAM inputs), all passed; the scan simulation and the clock check were still running when this was written. r24 ran the four-state reset check
+25.2 / 24.8%), hold share (1.32%, 0.66% on SRAM inputs), the scan simulation (66 passed, 0 failed) and clocks in every mode at both corners (at most 0.293
+ns over the core domain and 0.263 ns in a group, slow), all passed. r24 ran the four-state reset check
 of the patched RTL, the table of timing exceptions and the read-answer assertion on the patched
 copy.
