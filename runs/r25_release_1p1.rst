@@ -105,8 +105,9 @@ electrical, corners, antenna, grid, exceptions, constrained, clocks, sdc, macros
 The drc check runs the kit's main, density and extra rule decks. By 18:45 the main decks, the density
 deck and four of the six extra decks had ended (LU.a, LU.d, LU.d1 and the metal rules M1.c to M5.d
 with the fill rules, each with no marker); the deck of the well, active and fill rules (NW.a to
-AFil) had run since 16:36 and the latch-up deck LU.c since 16:42. The main wells deck lists 3,612
-NW.b1 markers in its report on both levels, as it did in release 1.0's passing drc check. On release
+AFil) had run since 16:36 and the latch-up deck LU.c since 16:42. The report of the main wells deck
+holds 3,612 NW.b1 markers on both levels; release 1.0's drc check passed with the same report in
+this run, so the check does not count them against the layout. Why was not looked into here. On release
 1.0's GDS, in a trial with four jobs on a busy machine earlier that day, the same deck had
 not ended after more than three hours before it was stopped. The goals, faults and record checks, the shift-mode variant and
 the own checks follow the drc check in this run.
