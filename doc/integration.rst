@@ -697,14 +697,17 @@ stopped is now ignored instead of starting a pulse that the watchdog aborts.
 ``make views`` writes the views of the release 1.1 layout beside those of release 1.0, under
 ``build/ptx_eco1/views/``, with the same file names, corners and modes and the same read-back. The
 LEF abstract and the pinout are unchanged; the netlists, SPEF, Liberty and SDC views follow the
-ECO's cells and wires.
+ECO's cells and wires. Run r26 wrote both sets and read them back: each corner's Liberty is
+written in a session of its own, and its clock-to-output delays follow the corner (``blank`` from
+clk_cnv at the smallest load: 5.255 ns slow, 3.159 ns typical, 2.135 ns fast).
 
 Open at this release
 ====================
 
 Neither release is signed off. Release 1.0's run r22, ``make signoff`` from a clean clone, passed
 all checks but the mutant check, as r15 did on the same layout, and r23 repeated it; the release
-bars (run r20) fail only on that one. Release 1.1's run r25 ran both levels from a clean clone.
+bars (run r20) fail only on that one. Release 1.1's run r25 ran both levels from a clean clone;
+r26 resumed its sign-off of release 1.1 in the same clone after r25's session ended.
 
 .. list-table::
    :header-rows: 1
@@ -722,9 +725,11 @@ bars (run r20) fail only on that one. Release 1.1's run r25 ran both levels from
      - r22, r25
    * - 1.1
      - sign-off verdict of ``ptx_eco1``
-     - not known when this was written: 27 checks passed and the mutant check is open as above; the
-       drc check with the kit's extra rule decks had not ended
-     - r25
+     - not known when this was written (01:12 UTC): 27 checks passed and the mutant check is
+       open as above; the drc check was still running two of the kit's six extra rule decks
+       (179 front-end rules, and the latch-up rules LU.c and LU.c1), 4.3 hours after they
+       started
+     - r25, r26
 
 The reason for each surviving mutant is kept in ``signoff/pending``. The sign-off also leaves some
 things unchecked, and the integrator should know them:
@@ -741,13 +746,14 @@ things unchecked, and the integrator should know them:
        release 1.0's GDS and 0 on release 1.1's (run r24)
    * - the kit's extra DRC rule decks on release 1.0
      - left out of release 1.0's sign-off because they took over an hour on this die (run r09);
-       release 1.1's sign-off runs them (r25)
+       release 1.1's sign-off runs them (r25, r26): see the sign-off verdict above
    * - IR drop of IOVDD and IOVSS, and the current of the pad cells
      - outside the sign-off's IR analysis
    * - glitch power
      - the workloads' activity comes from runs without cell delays
    * - 383 of 32,988 compare points of the RTL check (the correlation lane's basis products)
-     - checked on 64 runs of 20,000 random cycles rather than proved (r22; 383 of 32,997 in r25)
+     - checked on 64 runs of 20,000 random cycles rather than proved (r22; 383 of 32,997 in r25,
+       344 in r26)
    * - four crossings listed with a reason but not verified structurally: adc_data, rst_n (twice)
        and the register file's read answer
      - the crossing check takes them on the reason given. The read answer is watched in every run of

@@ -1,6 +1,9 @@
 r25: release 1.1 run, both levels
 =================================
 
+The session that ran r25 ended while its drc check of ``ptx_eco1`` was still running; r26
+(``r26_eco1_signoff.rst``) resumed that level's sign-off in the same clone.
+
 A fresh clone of commit 72041f9 under ``/work``, with the lock beside it, an empty HOME and its own
 ``build/`` folder, ran ``make signoff SIGNOFF_RECORD=--record`` from 14:38 (UTC): release 1.0's
 synthesis and every layout stage to the GDS, ECO 1's patched copy, synthesis and ECO stage to its

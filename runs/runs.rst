@@ -282,6 +282,17 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - 0
      - +0.072
      - 0
-     - ptx 0; ptx_eco1 not ended when written
+     - ptx 0; ptx_eco1 not ended (session end)
      - 1.193 (ptx); 1.195 (ptx_eco1)
      - `r25_release_1p1.rst`
+   * - r26 release 1.1, resumed
+     - 72041f9
+     - r25's sign-off of ptx_eco1 again in r25's clone, recorded; own checks; make views
+     - 60,581 (ptx_eco1, ECO netlist)
+     - +0.285 (ptx_eco1, func, slow)
+     - 0
+     - +0.072
+     - 0
+     - ptx_eco1: main, density and four extra decks 0; two extra decks not ended after 4.3 h
+     - 1.195
+     - `r26_eco1_signoff.rst`
