@@ -728,7 +728,8 @@ r26 resumed its sign-off of release 1.1 in the same clone after r25's session en
      - not known when this was written (01:12 UTC): 27 checks passed and the mutant check is
        open as above; the drc check was still running two of the kit's six extra rule decks
        (179 front-end rules, and the latch-up rules LU.c and LU.c1), 4.3 hours after they
-       started
+       started; LU.c and LU.c1 then ended with no marker after 5.6 hours, and the front-end deck
+       was still running at 02:40 (5.8 hours)
      - r25, r26
 
 The reason for each surviving mutant is kept in ``signoff/pending``. The sign-off also leaves some

@@ -57,7 +57,7 @@ The checks in the order they ended, with their times from the start of the run::
 The drc check (the kit's main, density and extra rule decks; ``extra_rules = true``) began at
 20:51. The tool splits the kit's extra rules into six decks, each run flat on one thread on the
 merged GDS (the SRAMs' layout included). What had ended when this record was written, each with no
-marker counted:
+marker counted (the latch-up deck, extra 4, ended after this record was first written, at 02:27):
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +99,8 @@ marker counted:
      - not known
    * - extra 4
      - LU.c, LU.c1
-     - not ended: running since 20:51, 4.3 h at 01:12
-     - not known
+     - 20,211 s (ended 02:27)
+     - 0
 
 In r25 the same two decks had run for over three hours (from 16:36 and 16:42) when that session
 ended. To see where the time goes, the first of them was run once more beside the check, on a copy

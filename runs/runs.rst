@@ -293,6 +293,6 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - 0
      - +0.072
      - 0
-     - ptx_eco1: main, density and four extra decks 0; two extra decks not ended after 4.3 h
+     - ptx_eco1: main, density and five extra decks 0 (LU.c after 5.6 h); one extra deck not ended after 5.8 h
      - 1.195
      - `r26_eco1_signoff.rst`
