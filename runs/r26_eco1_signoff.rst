@@ -160,7 +160,8 @@ written, and its goals, faults and record checks, which come after the drc check
 layout. The three faults were caught by the bench in r24 (3 of 3), not yet in a sign-off run of
 this commit. Release 1.1 is not signed off.
 
-The extra decks that ran longest are the pole of a whole run: release 1.0 and the ECO build take about two
-hours from a clean clone, and the rest of the sign-off of ``ptx_eco1`` about 75 minutes with twelve
-jobs, while the latch-up deck took 5.6 hours and the front-end deck had not ended after 5.8. A run that is to end within
-one session has to start the sign-off of ``ptx_eco1`` on a built database at once.
+The extra decks that ran longest are the pole of a whole run: release 1.0 and the ECO build take
+about two hours from a clean clone, and the rest of the sign-off of ``ptx_eco1`` about 75 minutes
+with twelve jobs, while the latch-up deck took 5.6 hours and the front-end deck had not ended after
+5.8. A run that is to end within one session has to start the sign-off of ``ptx_eco1`` on a built
+database at once.
