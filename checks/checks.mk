@@ -245,3 +245,47 @@ antenna-deck-selftest: checks/antenna_markers.py tests/cases/antenna_marker.lyrd
 	! python3 checks/antenna_markers.py $(BUILD)/antenna_selftest/none $(ANTENNA_DEF) > $(BUILD)/antenna_selftest/none.log 2>&1
 	grep -q '0 antenna reports' $(BUILD)/antenna_selftest/none.log
 	@echo "antenna-deck-selftest: the report with two markers and the missing report failed as expected"
+
+# The kit's extra rules, its maximal deck, clip by clip: where the sign-off's drc check cannot end on
+# this die (it runs them flat on one thread), the same deck runs unchanged, flat, on overlapping
+# clips (checks/drc_clips_split.py), EXTRA_DRC_JOBS at a time, and checks/drc_clip_markers.py
+# counts each marker once and places it against the final DEF. Release 1.0's layout by default;
+# release 1.1's with EXTRA_DRC_GDS, EXTRA_DRC_DEF and EXTRA_DRC_DIR.
+EXTRA_DRC_GDS ?= $(BUILD)/final/$(DESIGN)_final.gds
+EXTRA_DRC_DEF ?= $(BUILD)/final/$(DESIGN)_final.def
+EXTRA_DRC_DIR ?= $(BUILD)/drc_extra_clips
+EXTRA_DRC_JOBS ?= 8
+EXTRA_DRC_CLIP_UM ?= 480
+EXTRA_DRC_MARGIN_UM ?= 60
+KIT_MAXIMAL := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+
+.PHONY: drc-extra-clips drc-extra-clips-selftest
+
+drc-extra-clips:
+	test -f $(KIT_MAXIMAL)
+	rm -rf $(EXTRA_DRC_DIR)
+	mkdir -p $(EXTRA_DRC_DIR)
+	klayout -b -r checks/drc_clips_split.py -rd input=$(abspath $(EXTRA_DRC_GDS)) -rd topcell=$(TOP) \
+	    -rd outdir=$(abspath $(EXTRA_DRC_DIR)) -rd clip_um=$(EXTRA_DRC_CLIP_UM) \
+	    -rd margin_um=$(EXTRA_DRC_MARGIN_UM) > $(EXTRA_DRC_DIR)/split.log 2>&1 || (tail $(EXTRA_DRC_DIR)/split.log; exit 1)
+	start=$$(date +%s); cd $(EXTRA_DRC_DIR) && cut -d' ' -f1 clips.txt | xargs -P $(EXTRA_DRC_JOBS) -I{} sh -c \
+	    '/usr/bin/time -f "%e s %M kB" -o {}.time klayout -b -r $(KIT_MAXIMAL) -rd input=$$PWD/{}.gds \
+	    -rd topcell={} -rd report=$$PWD/{}.lyrdb -rd log=$$PWD/{}.progress -rd run_mode=flat -rd threads=1 \
+	    -rd no_recommended=false > {}.log 2>&1' || exit 1; \
+	    echo "$$(( $$(date +%s) - start )) s for $$(wc -l < clips.txt) clips on $(EXTRA_DRC_JOBS) jobs" > time.txt
+	status=0; python3 checks/drc_clip_markers.py $(EXTRA_DRC_DEF) $(EXTRA_DRC_DIR) > $(EXTRA_DRC_DIR)/markers.txt 2>&1 \
+	    || status=1; cat $(EXTRA_DRC_DIR)/markers.txt; exit $$status
+
+# Two clips made by hand: one marker in the design's own layout must fail, and a missing report too.
+# The placed DEF has the same SRAMs and pads as the final one.
+EXTRA_DRC_SELFTEST_DEF ?= $(BUILD)/place/$(DESIGN)_place.def
+drc-extra-clips-selftest: checks/drc_clip_markers.py $(call stage_db,place)
+	rm -rf $(BUILD)/drc_clips_selftest
+	mkdir -p $(BUILD)/drc_clips_selftest/none
+	! python3 checks/drc_clip_markers.py $(EXTRA_DRC_SELFTEST_DEF) tests/cases/drc_clips_bad > $(BUILD)/drc_clips_selftest/bad.log 2>&1
+	grep -q 'NW.a: 2 counted: 1 inside an SRAM, 0 inside an I/O cell, 1 elsewhere; 1 outside the square' \
+	    $(BUILD)/drc_clips_selftest/bad.log
+	cp tests/cases/drc_clips_bad/clips.txt tests/cases/drc_clips_bad/clip_a.lyrdb $(BUILD)/drc_clips_selftest/none/
+	! python3 checks/drc_clip_markers.py $(EXTRA_DRC_SELFTEST_DEF) $(BUILD)/drc_clips_selftest/none > $(BUILD)/drc_clips_selftest/none.log 2>&1
+	grep -q 'clip clip_b has no report' $(BUILD)/drc_clips_selftest/none.log
+	@echo "drc-extra-clips-selftest: the report with a marker of the design's own and the missing report failed as expected"
