@@ -170,7 +170,8 @@ ci:
 # Whole sign-off of both levels: release 1.0 (ptx) and ECO 1 on its routed database (ptx_eco1).
 # Each level gets every stage to the GDS, the sign-off command, its shift-mode power variant and the
 # project's own checks on its final layout. The two levels run side by side on SIGNOFF_JOBS threads
-# each, and the last lines give each level's verdict. SIGNOFF_RECORD=--record renews the ECO's figures
+# each, beside the kit's extra rules clip by clip on the ECO's GDS (EXTRA_DRC_JOBS clips at a time),
+# and the last lines give each level's verdict and the clips' count. SIGNOFF_RECORD=--record renews the ECO's figures
 # in runs/signoff.csv; release 1.0's are recorded already and only compared, so that the two runs
 # never write the file at the same time (SIGNOFF_RECORD_PTX renews them).
 FINAL_DEF := $(BUILD)/final/$(DESIGN)_final.def
@@ -185,11 +186,13 @@ SIGNOFF_JOBS ?= 7
 
 signoff: finish eco1-finish
 	status=0; \
-	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-ptx signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -j 3 signoff-ptx signoff-eco1 drc-extra-clips-eco1 \
+	    || status=1; \
 	for level in $(BUILD) $(ECO1_BUILD); do \
 	    grep -h '^SIGNOFF ' $$level/signoff_full.log || echo "SIGNOFF FAIL $$level: no verdict"; \
 	    tail -1 $$level/own_checks.txt; \
 	done; \
+	tail -1 $(ECO1_BUILD)/drc_extra_clips/markers.txt || echo "drc-extra-clips of $(ECO1): no count"; \
 	exit $$status
 
 signoff-ptx: finish
@@ -247,6 +250,15 @@ signoff-eco1: eco1-finish
 signoff-shift-power-eco1: eco1-finish
 	signoff run $(ECO1_CONFIG) -D power_test=shift_power -D power_mode=shift --only power,ir \
 	    --out $(ECO1_BUILD)/signoff_shift_power
+
+# The kit's extra rules clip by clip on the ECO's GDS, beside the two sign-offs: they stand in for
+# the sign-off's drc check with extra_rules = true, which cannot end on this die (signoff/pending,
+# ptx_eco1:drc). EXTRA_DRC_JOBS clips run at a time.
+.PHONY: drc-extra-clips-eco1
+
+drc-extra-clips-eco1: eco1-finish
+	$(MAKE) --no-print-directory drc-extra-clips EXTRA_DRC_GDS=$(ECO1_BUILD)/final/$(ECO1)_final.gds \
+	    EXTRA_DRC_DEF=$(ECO1_FINAL_DEF) EXTRA_DRC_DIR=$(ECO1_BUILD)/drc_extra_clips
 
 # Function checks of the patched copy, as CI runs them
 signoff-function-eco1: eco1-src

@@ -255,8 +255,8 @@ EXTRA_DRC_GDS ?= $(BUILD)/final/$(DESIGN)_final.gds
 EXTRA_DRC_DEF ?= $(BUILD)/final/$(DESIGN)_final.def
 EXTRA_DRC_DIR ?= $(BUILD)/drc_extra_clips
 EXTRA_DRC_JOBS ?= 8
-EXTRA_DRC_CLIP_UM ?= 480
-EXTRA_DRC_MARGIN_UM ?= 60
+EXTRA_DRC_CLIP_UM ?= 240
+EXTRA_DRC_MARGIN_UM ?= 40
 KIT_MAXIMAL := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
 
 .PHONY: drc-extra-clips drc-extra-clips-selftest

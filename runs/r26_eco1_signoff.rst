@@ -109,7 +109,8 @@ itself unchanged; from 21:22): its derived layers took about 27 minutes and 16 r
 21:58, when its 17th rule, Act.c (GatPoly enclosed by Activ, 0.23 um, projection metric), began one
 enclosure step that had not ended at 01:12, more than three hours later. The flat check of that rule over every transistor of the die,
 SRAM arrays included, is where the time goes; the project's layout gives no other cause that was
-found. The kit's full extra rule deck was also started in its deep (hierarchical) mode on six threads
+found. (Corrected in r27, ``r27_eco1_extra_rules.rst``: the GDS that the check holds has no SRAM or
+pad transistors; the time goes into the merged Activ of the rows, one polygon as long as each row.) The kit's full extra rule deck was also started in its deep (hierarchical) mode on six threads
 on the ECO's GDS at 23:15, as a possible stand-in: no rule of it had ended by 01:12.
 
 The mutant check's draw and its seven survivors are those of r25 and of ``ptx``, none in the code

@@ -296,3 +296,15 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - ptx_eco1: main, density and five extra decks 0 (LU.c after 5.6 h); one extra deck not ended after 5.8 h
      - 1.195
      - `r26_eco1_signoff.rst`
+   * - r27 release 1.1, extra rules
+     - 72041f9 (sign-off); 8b68547 (clips)
+     - r25's sign-off of ptx_eco1 again in r25's clone, stopped in its drc check; the kit's extra rule
+       deck clip by clip on the 1.1 GDS; goals and faults by an ``--only`` run
+     - 60,581 (ptx_eco1, ECO netlist)
+     - slack check passed, 63 of 63 (figures not read: the run ended without its report)
+     - n/a
+     - n/a
+     - 0
+     - sign-off: front-end extra deck cannot end (pending, 'tool:'); clips: 144 of 144 ended, count read at 74 (0 counted), whole count lost at session end
+     - 1.195
+     - `r27_eco1_extra_rules.rst`

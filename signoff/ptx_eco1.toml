@@ -5,9 +5,12 @@ include = "signoff/ptx_eco1.limits.toml"
 design = "eco/ptx_eco1.json"
 patience = 4
 
-# The kit's extra rules run on this GDS
+# The kit's extra rules are left out, as the sign-off leaves them out at a release of over 10,000
+# cells: its drc check runs them flat on one thread in six decks, and the deck of the front-end rules
+# has not ended on this die in any run (over 6.5 hours). signoff/pending holds that as ptx_eco1:drc;
+# make signoff runs the same deck clip by clip on this GDS in its stead (make drc-extra-clips-eco1).
 [decks]
-extra_rules = true
+extra_rules = false
 
 [files]
 # The ECO netlist: release 1.0's synthesized netlist with the cones of the new synthesis that the ECO
