@@ -707,7 +707,7 @@ Open at this release
 Neither release is signed off. Release 1.0's run r22, ``make signoff`` from a clean clone, passed
 all checks but the mutant check, as r15 did on the same layout, and r23 repeated it; the release
 bars (run r20) fail only on that one. Release 1.1's run r25 ran both levels from a clean clone;
-r26 resumed its sign-off of release 1.1 in the same clone after r25's session ended.
+r26 and r27 resumed its sign-off of release 1.1 in the same clone after r25's session ended.
 
 .. list-table::
    :header-rows: 1
@@ -725,12 +725,15 @@ r26 resumed its sign-off of release 1.1 in the same clone after r25's session en
      - r22, r25
    * - 1.1
      - sign-off verdict of ``ptx_eco1``
-     - not known when this was written (01:12 UTC): 27 checks passed and the mutant check is
-       open as above; the drc check was still running two of the kit's six extra rule decks
-       (179 front-end rules, and the latch-up rules LU.c and LU.c1), 4.3 hours after they
-       started; LU.c and LU.c1 then ended with no marker after 5.6 hours, and the front-end deck
-       was still running at 02:40 (5.8 hours)
-     - r25, r26
+     - none: 27 checks passed and the mutant check is open as above (r26, r27), but the drc check
+       with the kit's extra rules does not end on this die. Their deck of 179 front-end rules,
+       which the sign-off runs flat on one thread, had not ended after 6.5 hours (r26), so the
+       check is pending with a 'tool:' reason. The kit's extra rule deck run clip by clip stands in:
+       all 144 clips ended, a count after 74 of them found no marker counted, and the whole
+       count was lost at the session's end (r27). The goals and faults passed in a partial run
+       (r27). The configuration now leaves the extra rules out, and ``make signoff`` runs the
+       clips beside it; no release run of that configuration has been made.
+     - r25, r26, r27
 
 The reason for each surviving mutant is kept in ``signoff/pending``. The sign-off also leaves some
 things unchecked, and the integrator should know them:
@@ -747,7 +750,8 @@ things unchecked, and the integrator should know them:
        release 1.0's GDS and 0 on release 1.1's (run r24)
    * - the kit's extra DRC rule decks on release 1.0
      - left out of release 1.0's sign-off because they took over an hour on this die (run r09);
-       release 1.1's sign-off runs them (r25, r26): see the sign-off verdict above
+       release 1.1's sign-off runs them but cannot end them (r25 to r27), and the kit's deck clip
+       by clip judged release 1.1's GDS (r27): see the sign-off verdict above
    * - IR drop of IOVDD and IOVSS, and the current of the pad cells
      - outside the sign-off's IR analysis
    * - glitch power
