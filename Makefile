@@ -174,6 +174,9 @@ ci:
 # and the last lines give each level's verdict and the clips' count. SIGNOFF_RECORD=--record renews the ECO's figures
 # in runs/signoff.csv; release 1.0's are recorded already and only compared, so that the two runs
 # never write the file at the same time (SIGNOFF_RECORD_PTX renews them).
+# Memory: each sign-off process grew to 11 to 14 GB in r28, besides its decks (2 to 3 GB each) and
+# the clips (about 1 GB each); with a third drc run beside them, 47 GB ran out and the kernel ended
+# the sign-off of ptx_eco1 (r28). Run nothing else beside it on a machine of that size.
 FINAL_DEF := $(BUILD)/final/$(DESIGN)_final.def
 SIGNOFF_SPEF := $(BUILD)/signoff_full/parasitics
 OWN_CHECKS := check-floorplan check-scan check-hold scan-sim scan-sim-selftest reset-x place-checks \
@@ -192,7 +195,7 @@ signoff: finish eco1-finish
 	    grep -h '^SIGNOFF ' $$level/signoff_full.log || echo "SIGNOFF FAIL $$level: no verdict"; \
 	    tail -1 $$level/own_checks.txt; \
 	done; \
-	tail -1 $(ECO1_BUILD)/drc_extra_clips/markers.txt || echo "drc-extra-clips of $(ECO1): no count"; \
+	head -1 $(ECO1_BUILD)/drc_extra_clips/markers.txt || echo "drc-extra-clips of $(ECO1): no count"; \
 	exit $$status
 
 signoff-ptx: finish
