@@ -697,7 +697,7 @@ stopped is now ignored instead of starting a pulse that the watchdog aborts.
 ``make views`` writes the views of the release 1.1 layout beside those of release 1.0, under
 ``build/ptx_eco1/views/``, with the same file names, corners and modes and the same read-back. The
 LEF abstract and the pinout are unchanged; the netlists, SPEF, Liberty and SDC views follow the
-ECO's cells and wires. Run r26 wrote both sets and read them back: each corner's Liberty is
+ECO's cells and wires. Runs r26 and r28 wrote both sets and read them back: each corner's Liberty is
 written in a session of its own, and its clock-to-output delays follow the corner (``blank`` from
 clk_cnv at the smallest load: 5.255 ns slow, 3.159 ns typical, 2.135 ns fast).
 
@@ -705,9 +705,10 @@ Open at this release
 ====================
 
 Neither release is signed off. Release 1.0's run r22, ``make signoff`` from a clean clone, passed
-all checks but the mutant check, as r15 did on the same layout, and r23 repeated it; the release
-bars (run r20) fail only on that one. Release 1.1's run r25 ran both levels from a clean clone;
-r26 and r27 resumed its sign-off of release 1.1 in the same clone after r25's session ended.
+all checks but the mutant check, as r15 did on the same layout, and r23, r25 and r28 repeated it;
+the release bars (run r20) fail only on that one. Release 1.1's release run r28 (commit adbefca)
+ran both levels from a clean clone; its sign-off of release 1.1 was killed for want of memory and
+ran again alone in the same clone, and passed all checks but the mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -722,18 +723,15 @@ r26 and r27 resumed its sign-off of release 1.1 in the same clone after r25's se
        traced each survivor to where it stops, and none reaches a pin under stimulus that the
        specification allows. The patched copy of release 1.1 gives the same draw and the same seven
        survivors, none in the changed code.
-     - r22, r25
+     - r22, r25, r28
    * - 1.1
-     - sign-off verdict of ``ptx_eco1``
-     - none: 27 checks passed and the mutant check is open as above (r26, r27), but the drc check
-       with the kit's extra rules does not end on this die. Their deck of 179 front-end rules,
-       which the sign-off runs flat on one thread, had not ended after 6.5 hours (r26), so the
-       check is pending with a 'tool:' reason. The kit's extra rule deck run clip by clip stands in:
-       all 144 clips ended, a count after 74 of them found no marker counted, and the whole
-       count was lost at the session's end (r27). The goals and faults passed in a partial run
-       (r27). The configuration now leaves the extra rules out, and ``make signoff`` runs the
-       clips beside it; no release run of that configuration has been made.
-     - r25, r26, r27
+     - the kit's extra DRC rules in the sign-off of ``ptx_eco1``
+     - not judged by the sign-off: their deck of 179 front-end rules, which it runs flat on one
+       thread, had not ended after 6.5 hours (r26), so its configuration leaves them out, as the
+       sign-off does itself at a release of over 10,000 cells, and the row ``ptx_eco1:drc`` stays
+       pending with a 'tool:' reason. The kit's extra rule deck run clip by clip on the GDS stands
+       in: 144 of 144 clips ended, 0 markers counted (r28)
+     - r26, r28
 
 The reason for each surviving mutant is kept in ``signoff/pending``. The sign-off also leaves some
 things unchecked, and the integrator should know them:
@@ -750,15 +748,15 @@ things unchecked, and the integrator should know them:
        release 1.0's GDS and 0 on release 1.1's (run r24)
    * - the kit's extra DRC rule decks on release 1.0
      - left out of release 1.0's sign-off because they took over an hour on this die (run r09);
-       release 1.1's sign-off runs them but cannot end them (r25 to r27), and the kit's deck clip
-       by clip judged release 1.1's GDS (r27): see the sign-off verdict above
+       release 1.1's sign-off ran them but could not end them (r25 to r27), and the kit's deck clip
+       by clip judged release 1.1's GDS with 0 markers counted (r28): see the open items above
    * - IR drop of IOVDD and IOVSS, and the current of the pad cells
      - outside the sign-off's IR analysis
    * - glitch power
      - the workloads' activity comes from runs without cell delays
    * - 383 of 32,988 compare points of the RTL check (the correlation lane's basis products)
-     - checked on 64 runs of 20,000 random cycles rather than proved (r22; 383 of 32,997 in r25,
-       344 in r26)
+     - checked on 64 runs of 20,000 random cycles rather than proved (r22; 383 of 32,990 for
+       release 1.0 in r28; for release 1.1 383 of 32,997 in r25, 344 in r26 and r28)
    * - four crossings listed with a reason but not verified structurally: adc_data, rst_n (twice)
        and the register file's read answer
      - the crossing check takes them on the reason given. The read answer is watched in every run of

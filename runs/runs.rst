@@ -308,3 +308,15 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - sign-off: front-end extra deck cannot end (pending, 'tool:'); clips: 144 of 144 ended, count read at 74 (0 counted), whole count lost at session end
      - 1.195
      - `r27_eco1_extra_rules.rst`
+   * - r28 release 1.1, both levels
+     - adbefca
+     - ``make signoff`` and ``make views`` from a clean clone: ptx SIGNOFF OPEN (mutants); ptx_eco1
+       killed for want of memory, then SIGNOFF OPEN (mutants) alone in the same clone
+     - 60,375 (ptx); 60,581 (ptx_eco1, ECO netlist)
+     - +0.306 (ptx, capture); +0.285 (ptx_eco1, func)
+     - 0
+     - +0.072
+     - 0
+     - both levels: main and density decks 0; ptx_eco1's extra rules clip by clip: 144 of 144 clips, 0 counted
+     - 1.193 (ptx); 1.195 (ptx_eco1)
+     - `r28_release_1p1.rst`
