@@ -150,6 +150,10 @@ The goals, judged for the first time in a whole run: 784 cells added (at most 86
 update, the die at 8,294,400 um2. The faults check ran the three faults that undo E1, E2 and the
 trigger rule, and the bench failed on each.
 
+After the verdict the target ran the shift-mode power variant again (41.896 mW, as in the first
+run) and the own checks on the ECO layout, which all passed again, and ``make signoff-eco1`` ended
+with exit 0 at 23:26.
+
 The pending row ``ptx_eco1:drc`` stays although nothing fails under it: the sign-off leaves the
 kit's extra rules out of this run, so they are not judged by it, and the row says so and names the
 stand-in below.
