@@ -82,6 +82,9 @@ include flow/backend.mk
 # Release 1.1, ECO 1
 include eco/eco1.mk
 
+# Release 1.2, ECO 2
+include eco/eco2.mk
+
 # Picture of the placed layout
 picture: $(BUILD)/place/$(DESIGN)_place.png
 
@@ -150,7 +153,7 @@ signoff-early: $(call stage_db,place)
 # Continuous integration: every step runs, then a summary
 CI_STEPS := signoff-function signoff-function-eco1 place place-checks place-checks-selftest equiv equiv-selftest signoff-early \
     check-floorplan check-scan check-selftest reset-x reset-rules-selftest read-answer read-answer-selftest \
-    read-answer-eco1 drc-extra-clips-selftest
+    read-answer-eco1 signoff-function-eco2 read-answer-eco2 drc-extra-clips-selftest
 
 .PHONY: ci
 
@@ -167,35 +170,45 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of both levels: release 1.0 (ptx) and ECO 1 on its routed database (ptx_eco1).
-# Each level gets every stage to the GDS, the sign-off command, its shift-mode power variant and the
-# project's own checks on its final layout. The two levels run side by side on SIGNOFF_JOBS threads
-# each, beside the kit's extra rules clip by clip on the ECO's GDS (EXTRA_DRC_JOBS clips at a time),
-# and the last lines give each level's verdict and the clips' count. SIGNOFF_RECORD=--record renews the ECO's figures
-# in runs/signoff.csv; release 1.0's are recorded already and only compared, so that the two runs
-# never write the file at the same time (SIGNOFF_RECORD_PTX renews them).
-# Memory: each sign-off process grew to 11 to 14 GB in r28, besides its decks (2 to 3 GB each) and
-# the clips (about 1 GB each); with a third drc run beside them, 47 GB ran out and the kernel ended
-# the sign-off of ptx_eco1 (r28). Run nothing else beside it on a machine of that size.
+# Whole sign-off of every level: release 1.0 (ptx), ECO 1 on its routed database (ptx_eco1) and ECO 2
+# on ECO 1's (ptx_eco2). Each level gets every stage to the GDS, the sign-off command, its shift-mode
+# power variant and the project's own checks on its final layout, and release 1.2's GDS gets the kit's
+# extra rules clip by clip. The last lines give each level's verdict, the clips' count, and the run's
+# time and peak memory.
+# Memory: each sign-off process grew to 11 to 14 GB in r28, besides its decks (2 to 3 GB each), and a
+# clip job takes up to 2 GB; with two sign-offs, ten clips and a third drc run, 47 GB ran out (r28).
+# So at most two sign-offs run at a time: release 1.0 beside release 1.2 first, then release 1.1
+# beside the clips, about 37 GB at most each way.
+# SIGNOFF_RECORD=--record renews release 1.2's figures in runs/signoff.csv; those of releases 1.0 and
+# 1.1 are recorded already and only compared, so that no two runs write the file at the same time
+# (SIGNOFF_RECORD_PTX and SIGNOFF_RECORD_ECO1 renew them).
 FINAL_DEF := $(BUILD)/final/$(DESIGN)_final.def
 SIGNOFF_SPEF := $(BUILD)/signoff_full/parasitics
 OWN_CHECKS := check-floorplan check-scan check-hold scan-sim scan-sim-selftest reset-x place-checks \
     report-exceptions report-exceptions-selftest read-answer read-answer-selftest
 SIGNOFF_RECORD ?=
 SIGNOFF_RECORD_PTX ?=
+SIGNOFF_RECORD_ECO1 ?=
 SIGNOFF_JOBS ?= 7
+SIGNOFF_EXTRA_DRC_JOBS ?= 10
+SIGNOFF_LEVELS = $(BUILD) $(ECO1_BUILD) $(ECO2_BUILD)
 
 .PHONY: signoff signoff-ptx signoff-shift-power
 
-signoff: finish eco1-finish
+signoff: finish eco1-finish eco2-finish
+	start=$$(date +%s); \
+	sh checks/memory_watch.sh $(BUILD)/signoff_memory.txt & watch=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory --output-sync=target -j 3 signoff-ptx signoff-eco1 drc-extra-clips-eco1 \
-	    || status=1; \
-	for level in $(BUILD) $(ECO1_BUILD); do \
+	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-ptx signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-eco1 drc-extra-clips-eco2 \
+	    EXTRA_DRC_JOBS=$(SIGNOFF_EXTRA_DRC_JOBS) || status=1; \
+	kill $$watch; \
+	for level in $(SIGNOFF_LEVELS); do \
 	    grep -h '^SIGNOFF ' $$level/signoff_full.log || echo "SIGNOFF FAIL $$level: no verdict"; \
 	    tail -1 $$level/own_checks.txt; \
 	done; \
-	head -1 $(ECO1_BUILD)/drc_extra_clips/markers.txt || echo "drc-extra-clips of $(ECO1): no count"; \
+	head -1 $(ECO2_BUILD)/drc_extra_clips/markers.txt || echo "drc-extra-clips of $(ECO2): no count"; \
+	echo "make signoff: sign-off runs took $$(( ($$(date +%s) - start) / 60 )) min, $$(tail -1 $(BUILD)/signoff_memory.txt)"; \
 	exit $$status
 
 signoff-ptx: finish
@@ -235,7 +248,7 @@ ECO1_CHECK_VARS = CHECK_DEF=$(ECO1_FINAL_DEF) SCAN_SIM_DIR=$(ECO1_BUILD)/scan_si
 .PHONY: signoff-eco1 signoff-shift-power-eco1 signoff-function-eco1
 
 signoff-eco1: eco1-finish
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO1_BUILD)/signoff_full \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_ECO1) --out $(ECO1_BUILD)/signoff_full \
 	    > $(ECO1_BUILD)/signoff_full.log 2>&1; \
 	    status=$$?; \
 	    cat $(ECO1_BUILD)/signoff_full.log; \
@@ -262,6 +275,50 @@ signoff-shift-power-eco1: eco1-finish
 drc-extra-clips-eco1: eco1-finish
 	$(MAKE) --no-print-directory drc-extra-clips EXTRA_DRC_GDS=$(ECO1_BUILD)/final/$(ECO1)_final.gds \
 	    EXTRA_DRC_DEF=$(ECO1_FINAL_DEF) EXTRA_DRC_DIR=$(ECO1_BUILD)/drc_extra_clips
+
+# ECO 2 level: the sign-off command, its shift-mode power variant and the own checks on the ECO's final
+# layout. The scan check lists the spare flops apart, which stand in no chain, and the hold-buffer
+# share is given without and with the spare groups' delay cells.
+ECO2_SPEF := $(ECO2_BUILD)/signoff_full/parasitics
+ECO2_OWN_CHECKS := check-floorplan check-scan check-hold check-hold-spares scan-sim scan-sim-selftest reset-x \
+    report-exceptions read-answer
+ECO2_CHECK_VARS = CHECK_DEF=$(ECO2_FINAL_DEF) SCAN_SIM_DIR=$(ECO2_BUILD)/scan_sim \
+    RESET_X_DIR=$(ECO2_BUILD)/reset_x RESET_X_RTL="$(ECO2_RTL)" \
+    EXCEPTION_NETLIST=$(ECO2_BUILD)/final/$(ECO2)_final.v EXCEPTION_DIR=$(ECO2_BUILD)/exceptions \
+    EXCEPTION_CONFIG=$(ECO2_CONFIG) READ_ANSWER_DESIGN=eco/ptx_eco2.json HOLD_PATTERN="hold* eco1_hold* eco2_hold*" \
+    SPARE_FLOPS="eco2_spare*_flop"
+SPARE_DELAYS ?= eco2_spare*_delay*
+
+.PHONY: signoff-eco2 signoff-shift-power-eco2 check-hold-spares drc-extra-clips-eco2
+
+signoff-eco2: eco2-finish
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO2_BUILD)/signoff_full \
+	    > $(ECO2_BUILD)/signoff_full.log 2>&1; \
+	    status=$$?; \
+	    cat $(ECO2_BUILD)/signoff_full.log; \
+	    failed=; \
+	    $(MAKE) --no-print-directory signoff-shift-power-eco2 || { status=1; failed=" signoff-shift-power-eco2"; }; \
+	    $(MAKE) --no-print-directory check-clocks CHECK_DEF=$(ECO2_FINAL_DEF) \
+	        CHECK_SPEF_SLOW=$(ECO2_SPEF)/slow_1p08V_125C.spef \
+	        CHECK_SPEF_FAST=$(ECO2_SPEF)/fast_1p32V_m40C.spef || { status=1; failed="$$failed check-clocks"; }; \
+	    for check in $(ECO2_OWN_CHECKS); do \
+	        $(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARS) || { status=1; failed="$$failed $$check"; }; \
+	    done; \
+	    echo "own checks of $(ECO2): $${failed:+failed:}$${failed:-all passed}" > $(ECO2_BUILD)/own_checks.txt; \
+	    exit $$status
+
+signoff-shift-power-eco2: eco2-finish
+	signoff run $(ECO2_CONFIG) -D power_test=shift_power -D power_mode=shift --only power,ir \
+	    --out $(ECO2_BUILD)/signoff_shift_power
+
+# Hold-buffer share with the spare groups' delay cells counted as hold buffers
+check-hold-spares:
+	CHECK_DEF=$(CHECK_DEF) HOLD_PATTERN="$(HOLD_PATTERN) $(SPARE_DELAYS)" $(CHECK_RUN) checks/hold_share.tcl
+
+# The kit's extra rules clip by clip on release 1.2's GDS, as on release 1.1's
+drc-extra-clips-eco2: eco2-finish
+	$(MAKE) --no-print-directory drc-extra-clips EXTRA_DRC_GDS=$(ECO2_FINAL_GDS) \
+	    EXTRA_DRC_DEF=$(ECO2_FINAL_DEF) EXTRA_DRC_DIR=$(ECO2_BUILD)/drc_extra_clips
 
 # Function checks of the patched copy, as CI runs them
 signoff-function-eco1: eco1-src

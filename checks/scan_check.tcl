@@ -16,6 +16,10 @@ set group_gate_pattern [setting GROUP_GATE_PATTERN {u_clk_rst\.g_group\[(\d)\]\.
 # Flops that stay off the chains: the shift phase counter and the reset synchronizers
 set unscanned [setting UNSCANNED {*u_clk_rst.phase* *u_clk_rst.u_rst_*.stage*}]
 
+# Spare flops stand unused and tied off, in no chain, until a later ECO stitches one in. Off a chain
+# they are listed apart; once on a chain they count as any other flop.
+set spare_flops [setting SPARE_FLOPS {}]
+
 set block [read_design $def_file]
 
 proc exempt {name} {
@@ -237,6 +241,7 @@ set no_group {}
 set missed {}
 set exempt_on_chain {}
 set exempt_off_chain {}
+set spare_off_chain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp $flop_master_pattern $master]} {
@@ -246,6 +251,10 @@ foreach inst [$block getInsts] {
     set chained [dict exists $on_chain [$inst getName]]
     if {[exempt $name]} {
         lappend [expr {$chained ? "exempt_on_chain" : "exempt_off_chain"}] $name
+        continue
+    }
+    if {!$chained && [llength $spare_flops] && [string match $spare_flops $name]} {
+        lappend spare_off_chain $name
         continue
     }
     if {!$chained} {
@@ -273,6 +282,13 @@ foreach inst [$block getInsts] {
 foreach {list where} {exempt_off_chain "off the chains" exempt_on_chain "on a chain"} {
     set names [set $list]
     say "exempt flops $where: [llength $names][expr {[llength $names] ? ", first [lrange $names 0 3]" : ""}]"
+}
+if {[llength $spare_flops]} {
+    say "spare flops off the chains, excluded because a spare joins a chain only when an ECO uses it:\
+        [llength $spare_off_chain] ($spare_flops)"
+    if {[llength $spare_off_chain] == 0} {
+        violation "no flop off the chains matches the spare pattern $spare_flops"
+    }
 }
 if {[llength $no_group] > 0} {
     violation "[llength $no_group] scan flops have no group clock, first [lrange $no_group 0 4]"

@@ -6,8 +6,9 @@ PTX has 48 signal pins: the DAC bus on the east edge, the ADC bus and the fault 
 the SPI host port, reset, trigger and status outputs on the north edge, and the clocks and test pins on
 the south edge. The host sees the chip through a register map and three memory windows behind the SPI
 port. This document gives what verification needs at those boundaries. The design behind them, with the
-bit-exact arithmetic, is in *PTX specification*. It describes release 1.1, which adds the converter
-clock monitor to release 1.0. The section "Converter clock monitor" says what differs.
+bit-exact arithmetic, is in *PTX specification*. It describes release 1.2. Release 1.1 added the
+converter clock monitor to release 1.0, and the section "Converter clock monitor" says what differs.
+Release 1.2 differs from release 1.1 only in the revision field of the ID register.
 
 
 Ports
@@ -211,7 +212,7 @@ the converter domain has left reset.
    * - 0x0000
      - ID
      - RO
-     - 0x5054_5801
+     - part number and revision, 0x5054_5812 in release 1.2
    * - 0x0001
      - CTRL
      - RW
@@ -254,6 +255,45 @@ the converter domain has left reset.
      - RO
      - error energy acc_6[39:8] of channel c, written when an update finishes that channel. An update
        aborted later keeps the values of the channels it has finished.
+
+.. list-table:: ID
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [31:8]
+     - part
+     - 0x5054_58 in every release
+   * - [7:0]
+     - revision
+     - major release in bits 7:4, minor release in bits 3:0
+
+.. list-table:: Revision of each release
+   :header-rows: 1
+
+   * - Release
+     - Revision
+     - ID
+   * - 1.0
+     - 0x01
+     - 0x5054_5801
+   * - 1.1
+     - 0x01
+     - 0x5054_5801
+   * - 1.2
+     - 0x12
+     - 0x5054_5812
+
+Releases 1.0 and 1.1 read the same ID, because release 1.1 left the register as it was. A host tells
+them apart by IRQ_MASK bit 12, which exists only from release 1.1 on. It writes 0x0000_1000 to IRQ_MASK
+and reads IRQ_MASK back. Bit 12 reads 1 from release 1.1 on and 0 in release 1.0, where it is a
+reserved bit. The write clears the other enables, so the host then writes the mask it means to use.
+Note that from release 1.1 on irq rises during the test if EVENTS.cnv_clock_lost is set.
+
+From release 1.2 on every release has a revision of its own, so the ID alone tells the release. Each
+bit of the revision field is held by its own tie cell (sg13g2_tiehi for a 1, sg13g2_tielo for a 0),
+so a later release can change the field in metal alone.
 
 .. list-table:: CTRL
    :header-rows: 1
