@@ -153,7 +153,7 @@ signoff-early: $(call stage_db,place)
 # Continuous integration: every step runs, then a summary
 CI_STEPS := signoff-function signoff-function-eco1 place place-checks place-checks-selftest equiv equiv-selftest signoff-early \
     check-floorplan check-scan check-selftest reset-x reset-rules-selftest read-answer read-answer-selftest \
-    read-answer-eco1 signoff-function-eco2 read-answer-eco2 drc-extra-clips-selftest
+    read-answer-eco1 signoff-function-eco2 read-answer-eco2 eco2-spares-doc-selftest drc-extra-clips-selftest
 
 .PHONY: ci
 

@@ -62,6 +62,9 @@ expect scan_unstitched \
 expect scan_faults \
     'chain 5: 1 flops off group 1;chain lengths 2 to 3 are 33.3% apart;1 flops are on no chain;group 1 holds 21.2%' \
     CHECK_DEF=$cases/scan_bad.def $run checks/scan_check.tcl
+expect scan_no_spares \
+    'no flop off the chains matches the spare pattern eco2_spare*_flop' \
+    CHECK_DEF=$cases/scan_bad.def SPARE_FLOPS='eco2_spare*_flop' $run checks/scan_check.tcl
 expect scan_no_gates \
     'CANNOT RUN no input pad on port scan_en' \
     CHECK_DEF=$cases/floorplan_bad.def $run checks/scan_check.tcl
