@@ -106,7 +106,7 @@ foreach point $points {
     for {set tie 0} {$tie < $ties} {incr tie} {
         set inst [create_cell [spare_name $group tie$tie] sg13g2_tielo $x $y]
         lappend cells $inst
-        set net [odb::dbNet_create $block [spare_name $group tie$tie]]
+        set net [odb::dbNet_create $block [spare_name $group tie${tie}_low]]
         [$inst findITerm L_LO] connect $net
         foreach iterm [lrange $inputs [expr {$tie * $spare_tie_fanout}] [expr {($tie + 1) * $spare_tie_fanout - 1}]] {
             $iterm connect $net
