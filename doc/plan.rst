@@ -922,3 +922,255 @@ the trigger rule without cnv_clock_ok. Each must fail the bench. The read-answer
 (``tb/ptx_read_answer.sv``, ``make read-answer``) runs in every run of both benches and judges the
 register file's read answer against its load on the SPI side: the timing argument of run r18, written
 within 60 core cycles of the request and held until the load, is watched rather than assumed.
+
+
+Release 1.2: spare cells and revision tie pairs
+===============================================
+
+Release 1.2 is ECO 2 on the routed database of release 1.1, at level ``ptx_eco2``. Besides the new ID
+read path it places groups of spare cells across the core and makes the revision field of ID
+programmable in metal, so that later fixes can be made in the metal layers alone. The spare groups and
+the revision tie pairs are placed in free sites where fill stood, with every release 1.1 cell locked,
+and no release 1.1 cell moves. *PTX spare map* is generated from the final layout (``make
+eco2-spares-doc``) and lists each group with its cells and its nearest clock, scan-enable and reset
+leaves.
+
+Spare groups
+------------
+
+Every group holds the same 23 cells, named ``eco2_spare<group>_<role>``. The gates are the cells that
+the netlist uses most and that small logic fixes need. Delay cells and antenna diodes go in because
+they cannot be added in metal, and both have been needed before: ECO 1's timing repair added 11 hold
+buffers, and the router of release 1.0 placed 14 antenna diodes. The flop and the clock gate give a
+fix a new state bit and a new enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 10 48
+
+   * - Roles
+     - Cell
+     - Width (um)
+     - Use
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_1``
+     - 1.44
+     - inversion in any small fix
+   * - ``nand0``, ``nand1``
+     - ``sg13g2_nand2_1``
+     - 1.92
+     - two-input gating
+   * - ``nor0``, ``nor1``
+     - ``sg13g2_nor2_1``
+     - 1.92
+     - two-input gating
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - 2.40
+     - an extra term on an enable or a next-state equation
+   * - ``oai``
+     - ``sg13g2_o21ai_1``
+     - 2.40
+     - the same with the other polarity
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 4.80
+     - select fixes, such as a read multiplexer input
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - 3.84
+     - compare fixes and inverting a bit under control
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 3.84
+     - drive for a longer or heavier logic net
+   * - ``split``
+     - ``sg13g2_buf_4``
+     - 3.84
+     - splits a full clock, scan-enable or reset leaf when a spare flop joins it
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 16.80
+     - a new state bit, on the design's own scan flop with reset
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - 8.16
+     - a new enable, on the cell behind the design's clock gate wrapper
+   * - ``delay0``, ``delay1``
+     - ``sg13g2_dlygate4sd3_1``
+     - 4.32
+     - hold repair of a changed path
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - 1.44
+     - antenna repair of a changed net
+   * - ``tie0`` to ``tie4``
+     - ``sg13g2_tielo``
+     - 1.92
+     - hold the group's inputs low
+
+The widths of the 23 cells add up to 77.76 um, so a group takes 77.76 * 3.78 = 293.93 um2 of rows.
+
+Every input of every spare cell is held low by the group's own tie cells. A group has 33 logic
+inputs, clock pins included, and a tie cell drives at most 8 of them, because 8 is the fanout limit of
+the kit's Liberty and the sign-off's electrical check holds it on every net. One tie cell for the whole
+group would drive 33 loads, so each group has five, and the two diodes sit on the last tie net, where
+they do not count toward the fanout. RESET_B low holds the flop in reset, so every spare output is
+constant, and the outputs are left open.
+
+Grid and reach
+--------------
+
+The groups stand on a square grid, and the reach sets its pitch. With a pitch p, the point of the
+core farthest from every grid point is the centre of a grid square, p / 2 from its corners in x and
+in y. It is therefore p of wire (x plus y) from the nearest grid point and p / sqrt(2) in a straight
+line. For every register to have a group within about 150 um of wire, the 2,116.8 um core is cut into
+14 columns and 14 rows, a pitch of 151.2 um, and a point stands at the centre of each square. The
+edges of the core are then no farther from a point than the inside. Thirteen columns of 160 um, the
+first figure tried, cover only 2,080 um, and the registers along the north and east edges were up to
+189 um from a group.
+
+A grid point where no standard-cell row runs, on an SRAM, its 4 um halo or the keep-out, moves to the
+nearest row within half a pitch (75.6 um of wire, to a point at least 20 um inside the row's end), or
+it is dropped. Of the 196 points, 21 were dropped, four in the keep-out and the rest on the SRAM
+columns, and 55 moved, by up to 74 um. The cells of each group are legalized into free sites near
+its point with every release 1.1 cell locked, and the farthest spare cell stands 49.1 um from its
+point.
+
+The final DEF of the ECO 2 layout gives these figures, read by the generator of *PTX spare map*. A
+group's place is the centre of the box around its cells, and the reach of a register is its wire
+distance to the nearest place. Utilization counts standard cells and SRAMs over the core, as in
+section Floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 2 layout
+   * - spare groups
+     - 175 (4,025 cells)
+   * - spare area
+     - 51,438.2 um2 (175 * 293.93 um2)
+   * - share of the standard-cell area
+     - 4.12% of 1,249,793 um2
+   * - routed utilization
+     - 55.10%, of which the spares 1.15 points (release 1.1: 53.88%)
+   * - register reach, largest
+     - 150.8 um
+   * - register reach, 99th percentile
+     - 137.8 um
+
+The plan's first estimate was about 150 groups and 40,000 um2 with one tie cell a group. The five
+tie cells and the 14 by 14 grid that the reach needs on this floorplan give 175 groups and 51,400 um2.
+
+Clocks, scan and resets of the spares
+-------------------------------------
+
+No spare is on a clock tree. The CLK pins of the spare flop and of the spare clock gate are tied low
+like every other input and tap no tree. Most leaves already drive 8 sinks (836 of the 1,313 clock
+leaves of the ECO 2 layout), the fanout limit holds on clocks too, and a tapped spare would load and
+skew a frozen tree for no use. The spare flops are in no scan chain, and the project's scan check
+leaves them out by name with that reason.
+
+A later ECO that uses a spare flop or clock gate makes only metal changes, but it changes the sinks of
+a tree. The new cell takes its clock from a leaf of the clock root of the logic that it joins, never
+from whatever tree is nearest. The nearest tree can belong to another root, which would make an
+unsynchronized crossing and a capture path between scan groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic joined
+     - Clock root of the leaf
+     - Scan group of the chain
+     - Reset leaf
+   * - SPI logic (``spi_slave``)
+     - spi_sclk
+     - 3
+     - rst_spi_n, or rst_n for the holding registers
+   * - ADC strip (ADC side of ``cnv_if``)
+     - clk_cnv
+     - 3
+     - rst_cnv_adc_n
+   * - DAC strip (DAC side of ``cnv_if``)
+     - clk_cnv
+     - 1
+     - rst_cnv_n
+   * - every other unit
+     - the unit's group clock, clk_group0 to clk_group3
+     - the unit's group (section Scan)
+     - rst_core_n, or rst_cnv_core_n on the core side of the converter FIFOs
+
+A spare flop is wired as follows:
+
+- CLK goes on a leaf of its root. Where that leaf already drives 8 sinks, the group's split buffer
+  takes some of the leaf's sinks and the new flop. Its input goes on the leaf net, which then drives
+  fewer sinks plus the buffer, and the checks show the added delay.
+- SCD is stitched into a chain of the root's scan group, after the chain's flop nearest to it, and SCE
+  comes from that group's scan-enable leaf, with the same split rule.
+- RESET_B goes to the reset leaf of the domain.
+
+A spare clock gate takes its CLK the same way and its SCE from a scan-enable leaf. For example, a fix
+that adds a state bit to the register file (group 0) takes the flop of a group near ``u_regs``, a
+clk_group0 leaf, a chain of group 0 (chains 0 to 3) and an rst_core_n leaf. *PTX spare map* names the
+nearest leaf of every root for each group, with its driver, sink count and distance.
+
+Such an ECO changes no base layer, but it runs again the sign-off's frozen check (base_layers),
+equivalence with its RTL, crossings, slack in every mode at both corners (hold repaired with the
+group's delay cells), clocks (skew), electrical (fanout), antenna (repaired with the group's diodes),
+routing, drc and lvs, and the project's scan check and scan shift simulation.
+
+Revision tie pairs
+------------------
+
+ID[7:0] reads 0x12 in release 1.2 (*PTX interface*, register ID). Each bit comes from its own tie
+cell, ``u_core.u_regs.u_revisionN.g_one.u_cell`` (sg13g2_tiehi) for a 1 or
+``u_core.u_regs.u_revisionN.g_zero.u_cell`` (sg13g2_tielo) for a 0. The layout gives them the
+``eco2_`` prefix of every cell that ECO 2 adds. Beside each stands a tie cell of the other value,
+``eco2_revisionN_other``, with no load. The layout keeps each pair within 20 um, and in the ECO 2
+layout they stand 1.9 to 10.0 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - 7
+     - 6
+     - 5
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+   * - release 1.2
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+   * - tie cell
+     - tielo
+     - tielo
+     - tielo
+     - tiehi
+     - tielo
+     - tielo
+     - tiehi
+     - tielo
+   * - other cell
+     - tiehi
+     - tiehi
+     - tiehi
+     - tielo
+     - tiehi
+     - tiehi
+     - tielo
+     - tiehi
+
+A later release flips bit N in metal alone by moving the loads of the bit's tie net onto the output of
+the other cell. For example, a revision 0x13 sets bit 0: the loads of
+``eco2_u_core.u_regs.u_revision0.g_zero.u_cell`` move to ``eco2_revision0_other``, a tiehi, and the
+old tie cell is left without a load.
