@@ -153,7 +153,7 @@ signoff-early: $(call stage_db,place)
 # Continuous integration: every step runs, then a summary
 CI_STEPS := signoff-function signoff-function-eco1 place place-checks place-checks-selftest equiv equiv-selftest signoff-early \
     check-floorplan check-scan check-selftest reset-x reset-rules-selftest read-answer read-answer-selftest \
-    read-answer-eco1 signoff-function-eco2 read-answer-eco2 eco2-spares-doc-selftest drc-extra-clips-selftest
+    read-answer-eco1 signoff-function-eco2 read-answer-eco2 eco2-spares-doc-selftest check-split-nets-selftest drc-extra-clips-selftest
 
 .PHONY: ci
 
@@ -281,12 +281,15 @@ drc-extra-clips-eco1: eco1-finish
 # share is given without and with the spare groups' delay cells.
 ECO2_SPEF := $(ECO2_BUILD)/signoff_full/parasitics
 ECO2_OWN_CHECKS := check-floorplan check-scan check-hold check-hold-spares scan-sim scan-sim-selftest reset-x \
-    report-exceptions read-answer
+    report-exceptions read-answer check-split-nets
 ECO2_CHECK_VARS = CHECK_DEF=$(ECO2_FINAL_DEF) SCAN_SIM_DIR=$(ECO2_BUILD)/scan_sim \
     RESET_X_DIR=$(ECO2_BUILD)/reset_x RESET_X_RTL="$(ECO2_RTL)" \
     EXCEPTION_NETLIST=$(ECO2_BUILD)/final/$(ECO2)_final.v EXCEPTION_DIR=$(ECO2_BUILD)/exceptions \
     EXCEPTION_CONFIG=$(ECO2_CONFIG) READ_ANSWER_DESIGN=eco/ptx_eco2.json HOLD_PATTERN="hold* eco1_hold* eco2_hold*" \
-    SPARE_FLOPS="eco2_spare*_flop"
+    SPARE_FLOPS="eco2_spare*_flop" CHECK_ODB=$(ECO2_FINAL)/$(ECO2)_final.odb SPLIT_NETS_DIR=$(ECO2_BUILD)/split_nets \
+    SPLIT_NETS="$(ECO2_SPLIT_NETS)"
+# The tie net that the sign-off's extraction of the final DEF finds in two parts (r29)
+ECO2_SPLIT_NETS := eco2_spare171_tie2_low
 SPARE_DELAYS ?= eco2_spare*_delay*
 
 .PHONY: signoff-eco2 signoff-shift-power-eco2 check-hold-spares drc-extra-clips-eco2

@@ -289,3 +289,25 @@ drc-extra-clips-selftest: checks/drc_clip_markers.py $(call stage_db,place)
 	! python3 checks/drc_clip_markers.py $(EXTRA_DRC_SELFTEST_DEF) $(BUILD)/drc_clips_selftest/none > $(BUILD)/drc_clips_selftest/none.log 2>&1
 	grep -q 'clip clip_b has no report' $(BUILD)/drc_clips_selftest/none.log
 	@echo "drc-extra-clips-selftest: the report with a marker of the design's own and the missing report failed as expected"
+
+# Nets that the sign-off's extraction of the DEF finds split, extracted from the router's own
+# database instead: each must come out whole (signoff/pending, ptx_eco2:parasitics)
+CHECK_ODB ?= $(BUILD)/final/$(DESIGN)_final.odb
+SPLIT_NETS ?=
+SPLIT_NETS_DIR ?= $(BUILD)/split_nets
+
+.PHONY: check-split-nets check-split-nets-selftest
+
+check-split-nets:
+	test -n "$(SPLIT_NETS)"
+	mkdir -p $(SPLIT_NETS_DIR)
+	CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SPEF=$(abspath $(SPLIT_NETS_DIR))/nominal.spef THREADS=$(THREADS) \
+	    $(LAYOUT) checks/extract_spef.tcl > $(SPLIT_NETS_DIR)/extract.log 2>&1 || (tail -20 $(SPLIT_NETS_DIR)/extract.log; exit 1)
+	python3 checks/spef_connected.py $(SPLIT_NETS_DIR)/nominal.spef $(SPLIT_NETS)
+
+check-split-nets-selftest: checks/spef_connected.py tests/cases/spef_split.spef
+	! python3 checks/spef_connected.py tests/cases/spef_split.spef tie_low whole_net > /dev/null
+	python3 checks/spef_connected.py tests/cases/spef_split.spef tie_low | grep -q 'FAIL tie_low: 3 pins in 2 parts'
+	! python3 checks/spef_connected.py tests/cases/spef_split.spef no_net | grep -q PASSED
+	python3 checks/spef_connected.py tests/cases/spef_split.spef whole_net > /dev/null
+	@echo "check-split-nets-selftest: the split and the missing net failed, the whole one passed"

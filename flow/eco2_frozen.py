@@ -78,8 +78,7 @@ def main(start_def, final_def, prefix):
 
     swept = sorted(plain(name) for kind, name, master in changes
                    if kind == "removed" and role(plain(name), master) == "logic")
-    fill = sorted(plain(name) for kind, name, master in changes
-                  if kind == "removed" and role(plain(name), master) == "fill")
+    fill = sum(1 for kind, name, master in changes if kind == "removed" and role(plain(name), master) == "fill")
     lines = [BEGIN,
              "# Written by flow/eco2_frozen.py from the start and final DEFs (make eco2-frozen-config); do not edit.",
              "[frozen]",
@@ -87,14 +86,18 @@ def main(start_def, final_def, prefix):
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
              f"# {len(swept)} logic cells of release 1.1 that ECO 2 removed: the gates of the read answer's",
              "# low byte that the import swept once the cones from the new netlist had taken their loads.",
-             f"# {len(fill)} fill cells of release 1.1 on the sites that the spare groups and the new",
-             "# cones now hold.",
+             "# The spare flops and clock gates, which the clock_tree item counts as new sinks of a tree",
+             "# although their clock pins are tied low and reach no tree.",
+             f"# The {fill} fill cells on the sites that the spare groups and the new cells now hold are not",
+             "# listed: the placement item does not judge fill, and the check fails a name that matches no",
+             "# change (r29).",
              "except = ["]
-    lines += names_block(swept + fill)
+    lines += names_block(swept + ["eco2_spare*_flop", "eco2_spare*_gate"])
     lines += ["]",
               'reason = "ECO 2 replaces the next-state logic of the read answer bits 7 to 0 with cones that read the '
-              'revision tie cells, and the old cones go once nothing reads them; the spare groups and the new '
-              'cells stand on sites that fill cells held; no other cell of release 1.1 moves or is removed"',
+              'revision tie cells, and the old cones go once nothing reads them; the spare flops and clock gates '
+              'have their clock pins tied low and join no clock tree; no other cell of release 1.1 moves or is '
+              'removed"',
               END]
     with open(prefix + "_except.toml", "w") as out:
         out.write("\n".join(lines) + "\n")
