@@ -250,3 +250,105 @@ the ECO was built (run r24).
        RTL.
      - sign-off equiv of ``ptx_eco1`` (r24: 6 of 6 in 96 s; r25)
 
+
+
+ECO 2, spare cells and revision field (release 1.2)
+---------------------------------------------------
+
+The plan of release 1.2 (*PTX specification*, section "Release 1.2: spare cells and revision tie
+pairs") was read against the requirements, release 1.1's interface, plan, clock tree, ECO and check
+scripts, working cases through the change and through the first metal-only fix that it is meant to
+allow. F1 to F5 are its findings. F6 to F10 were found while the ECO was built and signed off (runs
+r29 and r30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A later ECO ties a spare flop's clock pin to the nearest leaf net. The tree's leaves hold 8
+       sinks, the cells' fanout limit, which holds on clock nets too, so the leaf drives 9 and the
+       electrical check fails. Only a new buffer relieves a full leaf, and that is a base-layer
+       change. Scan-enable and reset leaves are the same.
+     - high
+     - Each group holds a second drive-4 buffer (role ``split``) that splits a full leaf in metal.
+     - the trial metal-only change (r30), which splits a full leaf with a group's split buffer, and
+       its sign-off electrical, clocks and slack checks
+   * - F2
+     - A spare flop stitched into a chain adds a Q-to-scan-input hop with only clock-to-Q against up
+       to 0.26 ns of in-group clock spread, so it can miss hold at the fast corner. Hold buffers and
+       antenna diodes cannot be added in metal.
+     - high
+     - Two delay cells and two antenna diodes in each group; the plan's area figure is corrected.
+     - the trial's hold slack of the new scan hop at the fast corner and its antenna check (r30)
+   * - F3
+     - A trial judged only by the frozen check passes ``base_layers`` and never meets slack,
+       electrical, antenna, drc or lvs, so F1 and F2 stay hidden. A trial that reuses ECO 1's repair
+       steps adds cells and fails ``base_layers`` for reasons unrelated to the spares.
+     - high
+     - The trial script only rewires and routes, makes every repair from spares, uses a group about
+       150 um away with a scan hop, and is judged by every sign-off check that judges a layout with
+       ``base_layers`` kept.
+     - the trial's recorded sign-off (r30)
+   * - F4
+     - Scan groups are set by flop count, not by region. The SPI logic runs on spi_sclk beside the
+       register file, so a spare flop clocked from the nearest group tree is an unsynchronized
+       crossing and a new capture path between groups. The converter strips are the same.
+     - medium
+     - A spare flop takes its clock from a leaf of the clock root of the logic that it joins and is
+       stitched into a chain of that root's scan group. *PTX spare map* gives each group's nearest
+       leaf of every root.
+     - the trial, whose flop joins the SPI logic on spi_sclk (r30): its crossings check, the scan
+       check and the scan simulation on the trial copy
+   * - F5
+     - Two sign-offs, their decks and ten clip jobs held about 45 GB of the 47 GB machine in r28. A
+       third level adds about 14 GB and its own clips.
+     - medium
+     - ``make signoff`` runs at most two sign-offs at a time (releases 1.0 and 1.2, then release
+       1.1 beside the clips of release 1.2) and prints the run's time and peak memory.
+     - planned: the release run of release 1.2, not yet made
+   * - F6
+     - One tie cell for the 33 logic inputs of a group drives 33 loads. The fanout limit of 8
+       holds on every net, and the electrical check fails on every group.
+     - medium
+     - Five tie cells a group, at most eight inputs each, the diodes on the last tie net. A group
+       takes 293.93 um2.
+     - sign-off electrical of ``ptx_eco2`` (r29, 28 of 28); *PTX spare map*, which fails on a spare
+       input held by no tie cell (its selftest)
+   * - F7
+     - A 160 um grid started half a pitch inside the south-west core corner covers 2,080 um of the
+       2,116.8 um core. Registers along the north and east edges were up to 189 um from a group and 45
+       beyond 160 um (first ECO 2 layout).
+     - medium
+     - The core is cut into 14 by 14 squares of 151.2 um, with a group point at each centre: 175
+       groups, every register within 150.8 um.
+     - *PTX spare map* (r29 layout: largest reach 150.8 um, 99th percentile 137.8 um)
+   * - F8
+     - The comparison of release 1.1's and 1.2's netlists finds only the read answer bits 0, 1 and
+       4 changed, since bits 2, 3, 5, 6 and 7 read 0 in both. An import of those cones alone leaves
+       five revision bits folded into the read multiplexer, and they could never change in metal.
+     - high
+     - The import takes the cones of all eight read answer bits of the revision from the new
+       netlist, each reading its tie cell.
+     - the import's patch (r29: 8 points, 407 gates) and sign-off equiv of ``ptx_eco2`` against the
+       ECO netlist (6 of 6); *PTX spare map*, which lists one load on each of the eight tie cells
+   * - F9
+     - A spare tie net named as its tie cell (``eco2_spare001_tie0``) made the sign-off's netlist
+       reader stop, and with it power, IR, gatesim, frozen and every netlist check (r29, first run).
+     - medium
+     - Tie nets take their own names (``eco2_spareNNN_tieK_low``).
+     - sign-off of ``ptx_eco2`` (r29)
+   * - F10
+     - The frozen check's clock_tree item counts the 350 spare flops and clock gates as new sinks of
+       a tree, though their clocks are tied low, and its except list fails on the 16,344 replaced
+       fill cells, which the placement item does not judge.
+     - low
+     - The frozen table names the spare flops and clock gates, with the reason, and leaves the fill
+       out.
+     - sign-off frozen of ``ptx_eco2`` (r29: 5 of 7 with the first table, 7 of 7 in an ``--only``
+       run with the second)

@@ -701,6 +701,57 @@ ECO's cells and wires. Runs r26 and r28 wrote both sets and read them back: each
 written in a session of its own, and its clock-to-output delays follow the corner (``blank`` from
 clk_cnv at the smallest load: 5.255 ns slow, 3.159 ns typical, 2.135 ns fast).
 
+Release 1.2
+===========
+
+Release 1.2 is ECO 2 on the routed layout of release 1.1, at level ``ptx_eco2``. It changes no pin,
+pad, supply, scan port, chain or test mode, and no register bit but the revision field of ID. It
+adds spare cells and a revision field that can change in metal, so that the next fix can be a
+metal-only release on the base layers of release 1.2.
+
+.. list-table:: ID by release
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - Revision ID[7:0]
+   * - 1.0
+     - 0x5054_5801
+     - 0x01
+   * - 1.1
+     - 0x5054_5801
+     - 0x01
+   * - 1.2
+     - 0x5054_5812
+     - 0x12
+
+Releases 1.0 and 1.1 read the same ID. Host software tells them apart by IRQ_MASK bit 12, which only
+release 1.1 keeps (*PTX interface*, register ID). From release 1.2 on every release reads its own
+revision, major release in bits 7:4 and minor in bits 3:0, and each bit is held by its own tie cell
+with a tie cell of the other value beside it.
+
+Spare cells for later ECOs
+--------------------------
+
+175 spare groups of 23 cells stand on a grid of 151.2 um over the standard-cell rows, so every
+register has a group within about 150 um of wire (150.8 um at most, run r29). A group holds two
+inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, two drive-4 buffers (one for
+logic, one to split a full clock, scan-enable or reset leaf), a scan flop with reset, a clock gate,
+two hold delay cells, two antenna diodes and five tie-low cells that hold every input. *PTX
+specification*, section "Release 1.2: spare cells and revision tie pairs", gives the reasons and
+the rules for using them, and *PTX spare map* (``doc/spares.rst``, generated from the final DEF)
+lists every group with its cells and the nearest leaf of each clock root, of the scan-enable tree
+and of each reset net, with its driver and sink count. A metal-only ECO must take a spare flop's
+clock from a leaf of the root of the logic that it joins, stitch it into a chain of that root's
+scan group, and run again the sign-off's layout checks and the project's scan checks.
+
+The spares add 4.12% to the standard-cell area and 1.15 points to the routed utilization (55.10%).
+They draw leakage only: their inputs are tied low and their outputs are open. In the hand-off
+netlists they are ordinary cells named ``eco2_spare*``.
+
+``make views`` writes the views of the release 1.2 layout under ``build/ptx_eco2/views/``, beside
+those of releases 1.0 and 1.1, with the same file names, corners and modes and the same read-back.
+
 Open at this release
 ====================
 
@@ -708,7 +759,11 @@ Neither release is signed off. Release 1.0's run r22, ``make signoff`` from a cl
 all checks but the mutant check, as r15 did on the same layout, and r23, r25 and r28 repeated it;
 the release bars (run r20) fail only on that one. Release 1.1's release run r28 (commit adbefca)
 ran both levels from a clean clone; its sign-off of release 1.1 was killed for want of memory and
-ran again alone in the same clone, and passed all checks but the mutant check.
+ran again alone in the same clone, and passed all checks but the mutant check. Release 1.2 has had
+no release run yet. Its first sign-off, run r29 in a working checkout, passed 28 checks; it failed
+frozen on a first frozen table (since corrected, and passed in an ``--only`` run), parasitics on one
+spare tie net (pending, below) and record, which has no recorded figures of ``ptx_eco2`` yet, and
+left the mutant check open.
 
 .. list-table::
    :header-rows: 1
@@ -717,13 +772,13 @@ ran again alone in the same clone, and passed all checks but the mutant check.
      - Item
      - Figure
      - Run
-   * - 1.0 and 1.1
+   * - 1.0, 1.1 and 1.2
      - mutant check
      - 23 of 30 mutants caught (77%) against 26 needed (85%), the control draw 17 of 20. Run r17
        traced each survivor to where it stops, and none reaches a pin under stimulus that the
        specification allows. The patched copy of release 1.1 gives the same draw and the same seven
-       survivors, none in the changed code.
-     - r22, r25, r28
+       survivors, none in the changed code, and so does that of release 1.2 (control draw 18 of 20).
+     - r22, r25, r28, r29
    * - 1.1
      - the kit's extra DRC rules in the sign-off of ``ptx_eco1``
      - not judged by the sign-off: their deck of 179 front-end rules, which it runs flat on one
@@ -732,6 +787,19 @@ ran again alone in the same clone, and passed all checks but the mutant check.
        pending with a 'tool:' reason. The kit's extra rule deck run clip by clip on the GDS stands
        in: 144 of 144 clips ended, 0 markers counted (r28)
      - r26, r28
+   * - 1.2
+     - the kit's extra DRC rules in the sign-off of ``ptx_eco2``
+     - left out as for release 1.1 (row ``ptx_eco2:drc``); the clip-by-clip run on release 1.2's
+       GDS is part of ``make signoff`` and has not run yet
+     - r29
+   * - 1.2
+     - the sign-off's parasitics of one spare tie net
+     - the check's extraction of the DEF returns ``eco2_spare171_tie2_low`` in two parts, its tie
+       cell apart from its eight loads. The router reports no open, the sign-off's routing and LVS
+       checks pass, and the same extraction of the router's own database gives the net whole
+       (``make check-split-nets``, part of release 1.2's own checks). Row ``ptx_eco2:parasitics``,
+       with a 'tool:' reason
+     - r29
 
 The reason for each surviving mutant is kept in ``signoff/pending``. The sign-off also leaves some
 things unchecked, and the integrator should know them:
@@ -756,7 +824,8 @@ things unchecked, and the integrator should know them:
      - the workloads' activity comes from runs without cell delays
    * - 383 of 32,988 compare points of the RTL check (the correlation lane's basis products)
      - checked on 64 runs of 20,000 random cycles rather than proved (r22; 383 of 32,990 for
-       release 1.0 in r28; for release 1.1 383 of 32,997 in r25, 344 in r26 and r28)
+       release 1.0 in r28; for release 1.1 383 of 32,997 in r25, 344 in r26 and r28; for release
+       1.2 383 of 32,997 in r29)
    * - four crossings listed with a reason but not verified structurally: adc_data, rst_n (twice)
        and the register file's read answer
      - the crossing check takes them on the reason given. The read answer is watched in every run of
@@ -764,8 +833,8 @@ things unchecked, and the integrator should know them:
        stimulus; adc_data and rst_n rest on the board's timing in *PTX interface*
    * - the ECO's search for changed points
      - 20 (r24) and 24 (r25) product points of the lane stayed undecided between the two
-       syntheses within the 900 s budget and were taken as unchanged; the sign-off's equiv and RTL
-       checks judge the ECO layout again
+       syntheses within the 900 s budget and were taken as unchanged, and 21 in ECO 2's search
+       (r29); the sign-off's equiv and RTL checks judge each ECO layout again
    * - the longest clk_core period of 7.81 ns
      - derived from the frame job, not simulated
    * - production scan patterns

@@ -320,3 +320,15 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - both levels: main and density decks 0; ptx_eco1's extra rules clip by clip: 144 of 144 clips, 0 counted
      - 1.193 (ptx); 1.195 (ptx_eco1)
      - `r28_release_1p1.rst`
+   * - r29 ECO 2, release 1.2's layout and first sign-off
+     - 9e41752
+     - ECO 2 on release 1.1's database, 175 spare groups; ptx_eco2 SIGNOFF FAIL (frozen on the first
+       table, since passed in an --only run; parasitics of one tie net, pending 'tool:'; record), 28 passed
+     - 60,791 (ECO netlist)
+     - +0.243
+     - 0
+     - +0.072
+     - 0
+     - main and density decks 0; extra rules not run
+     - 1.250
+     - `r29_eco2.rst`
