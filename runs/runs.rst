@@ -332,3 +332,15 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - main and density decks 0; extra rules not run
      - 1.250
      - `r29_eco2.rst`
+   * - r30 trial metal-only change
+     - working tree on 7a2fe3b
+     - copy of release 1.2 rewired from spare group 89 (revision 0x13, SPI frame flag) and routed;
+       ptx_trial SIGNOFF PARTIAL, 11 of 11 checks run passed; scan check and scan simulation passed
+     - n/a (no cell added)
+     - +0.242
+     - 0
+     - +0.072
+     - 0
+     - main and density decks 0; extra rules not run
+     - 1.250
+     - `r30_trial_metal_eco.rst`
