@@ -760,10 +760,8 @@ all checks but the mutant check, as r15 did on the same layout, and r23, r25 and
 the release bars (run r20) fail only on that one. Release 1.1's release run r28 (commit adbefca)
 ran both levels from a clean clone; its sign-off of release 1.1 was killed for want of memory and
 ran again alone in the same clone, and passed all checks but the mutant check. Release 1.2 has had
-no release run yet. Its first sign-off, run r29 in a working checkout, passed 28 checks; it failed
-frozen on a first frozen table (since corrected, and passed in an ``--only`` run), parasitics on one
-spare tie net (pending, below) and record, which has no recorded figures of ``ptx_eco2`` yet, and
-left the mutant check open.
+no release run yet. Its second whole sign-off, run r31 in a working checkout, gave SIGNOFF OPEN with
+29 checks passed; the mutant check and the parasitics of one spare tie net are open (below).
 
 .. list-table::
    :header-rows: 1

@@ -195,10 +195,30 @@ The project's own checks ran on the final layout of this record after the sign-o
    * - ``check-split-nets``
      - ``eco2_spare171_tie2_low``: 9 pins, 13 resistors, whole
 
+Second whole run (r31)
+----------------------
+
+``signoff run signoff/ptx_eco2.toml -j 6 --record --out build/ptx_eco2/signoff_r31`` on the same
+layout with the corrected frozen table and the pending row ``ptx_eco2:parasitics``, from 04:28 to
+06:34, beside the trial's sign-off (r30) for most of it:
+
+.. code-block:: text
+
+   OPEN  parasitics   0 of 3 items passed
+   PASS  frozen       7 of 7 items passed
+   OPEN  mutants      1 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  faults       4 of 4 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ptx_eco2 (not signed off): 29 passed; open: mutants, parasitics; not applicable:
+   rebuilt, levels, record
+
+Every other check passed, and every figure equals r29's: setup +0.243 ns, hold +0.072 ns, 71.42 mW,
+IR 0.459%, goals 4,210 / 213 / 0 / 0 / 3,291. Its 16 figures are now in ``runs/signoff.csv``.
+
 Not done
 --------
 
 - No release run of release 1.2: ``make signoff`` from a clean clone with every level, which F5
   asks for, and with it the clips of the kit's extra rules on release 1.2's GDS, the shift-mode
   power of release 1.2 and ``make views`` of release 1.2.
-- No whole sign-off run on the corrected frozen table; frozen passed in an ``--only`` run.

@@ -344,3 +344,14 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - main and density decks 0; extra rules not run
      - 1.250
      - `r30_trial_metal_eco.rst`
+   * - r31 release 1.2, second whole sign-off
+     - b4c6ce3
+     - ptx_eco2 SIGNOFF OPEN (mutants; parasitics of one tie net, pending 'tool:'), 29 passed, frozen 7 of 7; figures recorded
+     - 60,791 (ECO netlist)
+     - +0.243
+     - 0
+     - +0.072
+     - 0
+     - main and density decks 0; extra rules not run
+     - 1.250
+     - `r29_eco2.rst`
