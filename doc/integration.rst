@@ -751,6 +751,9 @@ netlists they are ordinary cells named ``eco2_spare*``.
 
 ``make views`` writes the views of the release 1.2 layout under ``build/ptx_eco2/views/``, beside
 those of releases 1.0 and 1.1, with the same file names, corners and modes and the same read-back.
+On the layout of runs r29 and r31 all 13 were written and read back. The SPEF read-back takes the
+2,808 open outputs of the spare cells and the other revision ties as drivers without a load, with
+nothing to annotate.
 
 Open at this release
 ====================

@@ -331,11 +331,17 @@ switch -glob $view_file {
             conclude ""
         }
 
-        # A driver whose net has no load has no wire either, so it has nothing to annotate
+        # A driver whose net has no load, or that has no net, as the outputs of spare cells, has no
+        # wire either, so it has nothing to annotate
         set without_load {}
         set missed {}
         foreach {-> pin_name} [regexp -all -inline -line {^ (\S+)$} $report] {
-            set pins [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]]]
+            set nets [get_nets -quiet -of_objects [get_pins $pin_name]]
+            if {[llength $nets] == 0 || $nets eq "NULL"} {
+                lappend without_load $pin_name
+                continue
+            }
+            set pins [get_pins -of_objects $nets]
             set ports [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]]]
             if {[llength $pins] == 1 && [llength $ports] == 0} {
                 lappend without_load $pin_name
