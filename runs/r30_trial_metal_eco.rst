@@ -260,7 +260,7 @@ final DEF. Its figures are 1 cell added, 1 removed, 0 resized, 0 moved and 14 ne
 rerouted and 5 new nets above). The added and removed cells are the revision bit's tiehi and tielo:
 in the check's netlists (``frozen/start.v``, ``frozen/final.v``) they are the only cells whose
 connections go from none to some or back, and a cell with no connection seems to count as absent.
-The goals of ``signoff/ptx_trial.toml`` allow one of each for that reason. The rtl check proved the
+The goals of ``signoff/ptx_trial.toml`` allow one of each for that reason (judged below). The rtl check proved the
 layout against the trial's RTL with scan_en and test_mode at 0, 346 of 33,000 compare points of the
 lane's basis products resting on random cycles, as on the earlier releases. The sign-off's own
 timing gave setup +0.242 ns (func, slow; release 1.2's whole run on its build of 02:29 gave
@@ -273,9 +273,11 @@ What was not run or checked
   not run on the trial. ``files.synth`` of ``signoff/ptx_trial.toml`` is release 1.2's ECO netlist,
   since the trial has no synthesized netlist of its own, so equiv would compare against the wrong
   netlist; the rtl check compares the layout with the trial's RTL.
-- The goals check is not in the ``--only`` list and was not run, so the goals (at most one cell
-  added and one removed, none moved or resized) are set from the frozen check's figures but not
-  judged.
+- The goals are not in the ``--only`` list. A second run, ``--only frozen,goals --out
+  build/ptx_trial/signoff_goals``, passed frozen again and the four goals of the change (cells added
+  1 of at most 1, removed 1 of 1, moved 0, resized 0), and ended SIGNOFF FAIL because the two goals
+  of the limits file, bench_update_cycles and die_area_um2, need figures of the bench and placement
+  checks, which it did not run.
 - The kit's extra DRC rules were left out, as for release 1.2, and not run clip by clip on the
   trial's GDS.
 - The clock check of the project (``make check-clocks``), the hold-buffer share and the antenna deck
