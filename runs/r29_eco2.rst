@@ -159,8 +159,10 @@ The three failures and what was done:
 - record: runs/signoff.csv holds no figures of ``ptx_eco2`` yet; a run with ``--record`` writes
   them.
 
-The shift-mode power variant was stopped before it ended, to free the machine for the trial's
-sign-off (r30), and has not been run on release 1.2.
+The shift-mode power variant of ``make signoff-eco2`` was stopped before it ended, to free the
+machine for the trial's sign-off (r30). It ran later on its own on the same layout (``signoff run
+signoff/ptx_eco2.toml -D power_test=shift_power -D power_mode=shift --only power,ir``): power 3 of 3,
+ir 2 of 2, 41.98 mW and 0.263% IR drop (release 1.1: 41.90 mW in r28).
 
 Own checks
 ----------
@@ -220,5 +222,5 @@ Not done
 --------
 
 - No release run of release 1.2: ``make signoff`` from a clean clone with every level, which F5
-  asks for, and with it the clips of the kit's extra rules on release 1.2's GDS, the shift-mode
-  power of release 1.2 and ``make views`` of release 1.2.
+  asks for, and with it the clips of the kit's extra rules on release 1.2's GDS. ``make views`` of
+  release 1.2 ran in the working checkout (all 13 views read back).
