@@ -835,6 +835,12 @@ registers against the model.
    * - ``+test=spi_first,mbist``
      - the first SPI frame after rst_n, rst_n asserted in mid-frame, then the March test through the
        registers, results and events
+   * - ``mbist_meet``, joined to ``+test=spi_first,mbist`` in release 1.2
+     - a start-MBIST write to COMMAND against the trigger pin, with the trigger from 1 core cycle before
+       to 5 after the write's SPI edge 56 in steps of half a core cycle, each step from IDLE with the
+       memories loaded. Exactly one request wins at each step, either MBIST (mbist_done and
+       trigger_ignored, MBIST_RESULT 0, no pulse_active and no frame) or the pulse (pulse_done and
+       access_refused, every DAC word as the model gives it, the memories as loaded)
    * - ``+test=adc_phases``
      - 25 short pulses, one at each phase of adc_frame against dac_frame, feedback frame 0 and parity
        held to this specification

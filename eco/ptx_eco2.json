@@ -88,7 +88,7 @@
       "+test=loop_delay",
       "+test=long_gap",
       "+test=interp",
-      "+test=spi_first,mbist",
+      "+test=spi_first,mbist,mbist_meet",
       "+test=adc_phases",
       "+test=odd_gap",
       "+test=shift_power"

@@ -408,6 +408,8 @@ package ptx_bench_pkg;
         int      pulse_first_index = 0;
         int      pulses_seen = 0;
         int      frame_mismatches = 0;
+        string   first_mismatch = "";
+        bit      frames_quiet = 1'b0;
         int      frames_checked = 0;
         int      words_checked = 0;
         string   pulse_label = "";
@@ -567,7 +569,14 @@ package ptx_bench_pkg;
             for (int w = 0; w < 16; w++) if (frame_words[w] !== expected[w]) bad = 1'b1;
             if (bad) begin
                 frame_mismatches++;
-                if (frame_mismatches <= 6) begin
+                if (frame_mismatches == 1) begin
+                    for (int w = 15; w >= 0; w--) begin
+                        if (frame_words[w] !== expected[w])
+                            first_mismatch = $sformatf("DAC frame %0d slot %0d = 0x%04h, model 0x%04h", pulse_frames, w,
+                                                       frame_words[w], expected[w]);
+                    end
+                end
+                if (frame_mismatches <= 6 && !frames_quiet) begin
                     for (int w = 0; w < 16; w++) begin
                         if (frame_words[w] !== expected[w])
                             fail($sformatf("%s: DAC frame %0d slot %0d = 0x%04h, model 0x%04h", pulse_label,
@@ -765,7 +774,8 @@ package ptx_bench_pkg;
             pins.trigger = 1'b0;
         endtask
 
-        task start_pulse(input string label);
+        // the model and the monitor's expectations for a pulse that the next trigger starts
+        function void expect_pulse(input string label);
             if (exp_shadow_valid) begin
                 exp_active_bank = 1 - exp_active_bank;
                 exp_shadow_valid = 1'b0;
@@ -782,8 +792,13 @@ package ptx_bench_pkg;
             pulse_end_normal = 1'b0;
             abort_ok = 1'b0;
             frame_mismatches = 0;
+            first_mismatch = "";
             model_armed = 1'b1;
             pulse_expected = 1'b1;
+        endfunction
+
+        task start_pulse(input string label);
+            expect_pulse(label);
             pulse_trigger();
             repeat (6) @(posedge pins.clk_core);
             if (pins.pulse_active !== 1'b1)
@@ -1779,6 +1794,183 @@ package ptx_bench_pkg;
             expect_reg(cap_address(4, 9, 1), 32'haaaa_aaaa, "CAP word after a refused write");
         endtask
 
+        // MBIST start against the trigger pin
+        localparam logic [31:0] MBIST_BACKGROUND = 32'haaaa_aaaa;
+
+        // rising spi_sclk edge k of a frame, counted from the fall of spi_cs_n as spi_frame drives it
+        function real spi_edge(input int k);
+            return (2 * k - 1) * SCLK_HALF;
+        endfunction
+
+        function string half_cycles_text(input int half_cycles);
+            int magnitude;
+            magnitude = (half_cycles < 0) ? -half_cycles : half_cycles;
+            return $sformatf("%s%0d.%0d", (half_cycles < 0) ? "-" : "+", magnitude / 2, 5 * (magnitude % 2));
+        endfunction
+
+        // One step: the trigger pin rises half_cycles half core cycles after SPI edge 56 of the start-MBIST write
+        // (before it where negative) and stays high for 20 ns. The write starts 1 ns after a rising clk_core edge and
+        // its edge 56 comes 740 core cycles later, so every trigger rises 1 ns after a clk_core edge.
+        task mbist_meet_step(input int half_cycles, output string outcome, output bit memories_lost);
+            realtime t_step;
+            realtime deadline;
+            logic [31:0] status;
+            logic [31:0] events;
+            logic [31:0] result;
+            logic [31:0] value;
+            int pulses_before;
+            int frames_before;
+            int frames;
+            bit busy_seen;
+            bit pulse_ran;
+            bit mbist_ran;
+            string label;
+
+            label = $sformatf("trigger %s core cycles from the MBIST start", half_cycles_text(half_cycles));
+            pulses_before = pulses_seen;
+            frames_before = frames_checked;
+            expect_pulse(label);
+
+            @(posedge pins.clk_core);
+            #1.0;
+            t_step = $realtime;
+            fork
+                reg_write(ADDR_COMMAND, CMD_MBIST);
+                begin
+                    #(spi_edge(56) + half_cycles * core_period / 2.0);
+                    t_trigger = $realtime;
+                    pins.trigger = 1'b1;
+                    #20.0;
+                    pins.trigger = 1'b0;
+                end
+            join
+            if (round_int(2.0 * (t_trigger - t_spi_issue) / core_period) != half_cycles)
+                fail($sformatf("bench: %s: the trigger came %0.2f ns after edge 56", label, t_trigger - t_spi_issue));
+
+            // both requests are over once the sequencer is in IDLE and MBIST is not busy
+            busy_seen = 1'b0;
+            deadline = $realtime + 120000.0;
+            do begin
+                read_status(status);
+                if (status[6]) busy_seen = 1'b1;
+            end while ((status[1:0] != STATE_IDLE || status[6]) && $realtime < deadline);
+            if (status[1:0] != STATE_IDLE || status[6])
+                fail($sformatf("%s: STATUS 0x%08h 120 us after the write", label, status));
+
+            pulse_ran = (pulses_seen != pulses_before) || (t_pulse_active_rise > t_step);
+            if (pulses_seen != pulses_before) wait_pulse_end(20.0);
+            pulse_expected = 1'b0;
+            model_armed = 1'b0;
+            frames = frames_checked - frames_before;
+
+            reg_read(ADDR_EVENTS, events);
+            reg_read(ADDR_MBIST_RESULT, result);
+            mbist_ran = busy_seen || (events & 32'(E_MBIST_DONE)) != 0;
+            if (pins.irq !== ((events & 32'(E_MBIST_DONE)) != 0))
+                fail($sformatf("%s: irq = %b with EVENTS 0x%08h and only mbist_done enabled", label, pins.irq, events));
+            memories_lost = mbist_ran;
+
+            if (pulse_ran && mbist_ran) begin
+                outcome = "both";
+                fail($sformatf("%s: MBIST and the pulse both ran, EVENTS = %s, %0d of %0d pulse frames off the model%s",
+                               label, event_names(events), frame_mismatches, frames,
+                               (frame_mismatches != 0) ? {", first ", first_mismatch} : ""));
+            end else if (!pulse_ran && !mbist_ran) begin
+                outcome = "neither";
+                fail($sformatf("%s: neither MBIST nor the pulse ran, EVENTS = %s", label, event_names(events)));
+            end else if (mbist_ran) begin
+                outcome = "MBIST";
+                if (events !== 32'(E_MBIST_DONE | E_TRIGGER_IGNORED))
+                    fail($sformatf("%s: MBIST ran with EVENTS = %s, expected %s", label, event_names(events),
+                                   event_names(32'(E_MBIST_DONE | E_TRIGGER_IGNORED))));
+                // the memory models have no faults
+                if (result !== 32'h0) fail($sformatf("%s: MBIST_RESULT = 0x%08h after MBIST", label, result));
+                reg_read(env_address(0, 0, 0), value);
+                if (value !== MBIST_BACKGROUND)
+                    fail($sformatf("%s: ENV RAM 0 word 0 = 0x%08h after MBIST, expected 0x%08h", label, value,
+                                   MBIST_BACKGROUND));
+            end else begin
+                outcome = "pulse";
+                if (events !== 32'(E_PULSE_DONE | E_ACCESS_REFUSED))
+                    fail($sformatf("%s: the pulse ran with EVENTS = %s, expected %s", label, event_names(events),
+                                   event_names(32'(E_PULSE_DONE | E_ACCESS_REFUSED))));
+                if (!pulse_end_normal || frames != pulse_expected_frames)
+                    fail($sformatf("%s: %0d of %0d pulse frames compared with the model", label, frames,
+                                   pulse_expected_frames));
+                if (frame_mismatches != 0)
+                    fail($sformatf("%s: %0d pulse frames off the model, first %s", label, frame_mismatches,
+                                   first_mismatch));
+                if (result !== 32'h0) fail($sformatf("%s: MBIST_RESULT = 0x%08h without MBIST", label, result));
+
+                // the refused start left every memory to its owner
+                reg_read(env_address(3, 2, 1), value);
+                if (value !== model.env_ram[3][2][63:32]) begin
+                    fail($sformatf("%s: ENV RAM 3 word 2 = 0x%08h after a refused MBIST start, loaded 0x%08h", label,
+                                   value, model.env_ram[3][2][63:32]));
+                    memories_lost = 1'b1;
+                end
+                reg_read(coef_address(1, 55, 1), value);
+                if (value !== model.coef_ram[1][55][63:32]) begin
+                    fail($sformatf("%s: COEF bank 1 word 55 = 0x%08h after a refused MBIST start, loaded 0x%08h",
+                                   label, value, model.coef_ram[1][55][63:32]));
+                    memories_lost = 1'b1;
+                end
+            end
+            note($sformatf("%s: %s, EVENTS = %s, %0d pulse frames, %0d off the model", label, outcome,
+                           event_names(events), frames, frame_mismatches));
+
+            if (mbist_ran) begin
+                for (int ram = 0; ram < 4; ram++)
+                    for (int w = 0; w < 256; w++) model.env_ram[ram][w] = {2{MBIST_BACKGROUND}};
+                for (int bank = 0; bank < 2; bank++)
+                    for (int w = 0; w < 64; w++) model.coef_ram[bank][w] = {2{MBIST_BACKGROUND}};
+            end
+            if (events != 0) reg_write(ADDR_EVENTS, events);
+        endtask
+
+        // The start-MBIST write is swept from 1 core cycle after the trigger to 5 before it in half core cycles, so
+        // the two requests reach the core in either order and in the same cycles. Every step begins in IDLE with
+        // EVENTS clear and the envelopes and active bank as loaded. They are loaded again only after a step in which
+        // MBIST ran, since a pulse leaves them as they were. Bank 1 is loaded once, because no outcome reads it and
+        // loading it at every step would add 0.65 ms each time and bring the run near the bench watchdog.
+        task test_mbist_meet();
+            string outcome;
+            string outcomes;
+            int mbist_steps;
+            int pulse_steps;
+            bit reload;
+
+            restart_ok = df_seen;
+            bring_up();
+            restart_ok = 1'b0;
+            amp_default();
+            write_pulse_cfg(3, 2, 3, 5);
+            set_irq_mask(E_MBIST_DONE);
+            reg_write(ADDR_CTRL, CTRL_PULSE_EN);
+            load_coef_bank(1, 1, 56);
+
+            // each step reports its first wrong DAC word, in place of the monitor's word-by-word report
+            frames_quiet = 1'b1;
+            outcomes = "";
+            mbist_steps = 0;
+            pulse_steps = 0;
+            reload = 1'b1;
+            for (int half_cycles = -2; half_cycles <= 10; half_cycles++) begin
+                if (reload) begin
+                    load_envelope(3, 0.9, 2);
+                    load_coef_bank(0, 1, 56);
+                end
+                mbist_meet_step(half_cycles, outcome, reload);
+                if (outcome == "MBIST") mbist_steps++;
+                if (outcome == "pulse") pulse_steps++;
+                outcomes = {outcomes, (outcomes == "") ? "" : ", ", half_cycles_text(half_cycles), " ", outcome};
+            end
+            frames_quiet = 1'b0;
+            note($sformatf("trigger against the MBIST start in core cycles from edge 56: %s", outcomes));
+            if (mbist_steps == 0 || pulse_steps == 0)
+                fail("bench: the sweep never went from one outcome to the other");
+        endtask
+
         // Test modes, driven as a tester would: the pad clock is stopped low whenever a mode pin or rst_n moves,
         // and every other input changes 5 ns after a rising pad edge.
         localparam real PAD_PERIOD    = 10.0;
@@ -2011,6 +2203,7 @@ package ptx_bench_pkg;
                 "interp":       test_interp();
                 "spi_first":    test_spi_first();
                 "mbist":        test_mbist();
+                "mbist_meet":   test_mbist_meet();
                 "adc_phases":   test_adc_phases();
                 "odd_gap":      test_odd_gap();
                 "shift_power":  test_shift_power();
