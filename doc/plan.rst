@@ -812,8 +812,8 @@ registers against the model.
    * - Run
      - Checks
    * - ``+test=workload``
-     - sustained pulses with capture and update at D = 31, convergence over several pulses, gain words
-       copied unchanged, the update cycles figure, activity for power
+     - sustained pulses with capture and update at N = 16, L = 16 and D = 3, convergence over several
+       pulses, gain words copied unchanged, activity for power
    * - ``+test=resets``
      - rst_n, cnv_reset and spi_cs_n each alone in mid-traffic, an access in the first cycle after each
        reset ends
@@ -826,8 +826,10 @@ registers against the model.
    * - ``+test=collisions``
      - SPI and memory accesses against a pulse and an update, shadow writes while busy, set-valid while
        busy, trigger during an update, pulse and drain, EVENTS clear against set
-   * - ``+test=loop_delay``
-     - D = 0 and D = 31 against the model, at one adc_frame phase
+   * - ``+test=loop_delay,update_time``
+     - D = 0 and D = 31 against the model, at one adc_frame phase, then the update cycles figure from one
+       pulse with capture and update at N = 16, L = 16 (C = 256) and D = 31, counted at the pins from
+       dac_frame of the last pulse frame to irq for update_done and held to 20,000 core cycles
    * - ``+test=long_gap``
      - a 300 us gap before a pulse with the ADC streaming, ADC words carrying their channel
    * - ``+test=interp``

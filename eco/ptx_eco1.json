@@ -84,7 +84,7 @@
       "+test=fault",
       "+test=clk_cnv_stop,cnv_monitor",
       "+test=collisions,cnv_meet",
-      "+test=loop_delay",
+      "+test=loop_delay,update_time",
       "+test=long_gap",
       "+test=interp",
       "+test=spi_first,mbist",

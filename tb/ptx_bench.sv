@@ -972,7 +972,41 @@ package ptx_bench_pkg;
             end
             if (!converging) fail("error energy does not fall from update to update on every channel");
             if (update_cycles > 20000) fail($sformatf("update_cycles %0d over 20000", update_cycles));
-            $display("FIGURE update_cycles %0d", update_cycles);
+        endtask
+
+        // The update time of the throughput goal: one pulse of N = 16 and L = 16, so C = 256, at D = 31 with the
+        // amplifier's loop matched to D, counted from dac_frame of the last pulse frame to irq for update_done.
+        task test_update_time();
+            logic [31:0] value;
+            int cycles;
+
+            restart_ok = df_seen;
+            bring_up();
+            restart_ok = 1'b0;
+            amp_default();
+            amp_latency = 30;
+            write_pulse_cfg(16, 16, 31, 8);
+            load_envelope(16, 0.9, 2);
+            load_coef_bank(0, 1, 56);
+            write_norms();
+            set_irq_mask(E_UPDATE_DONE);
+            reg_write(ADDR_CTRL, CTRL_PULSE_EN | CTRL_UPDATE_EN);
+
+            start_pulse("update time at D = 31");
+            wait_pulse_end(400.0);
+            wait_irq(300.0, pulse_label);
+            cycles = round_int((t_irq_rise - t_last_pulse_frame) / core_period);
+            note($sformatf("%s: update done %0d core cycles after the last pulse frame", pulse_label, cycles));
+            expect_events(E_PULSE_DONE | E_UPDATE_DONE, pulse_label);
+            reg_read(ADDR_UPDATE_CYCLES, value);
+            if (value == 0 || value > cycles || cycles - int'(value) > 200)
+                fail($sformatf("%s: UPDATE_CYCLES = %0d against %0d measured at the pins", pulse_label, value, cycles));
+            capture_model();
+            check_capture_words('{0, 255});
+            check_update('{0, 8, 13, 50, 55});
+
+            if (cycles > 20000) fail($sformatf("update_cycles %0d over 20000", cycles));
+            $display("FIGURE update_cycles %0d", cycles);
         endtask
 
         // resets of one domain at a time in mid-traffic
@@ -2194,6 +2228,7 @@ package ptx_bench_pkg;
             note($sformatf("test %s, clk_core period %0.3f ns", test_name, core_period));
             case (test_name)
                 "workload":     test_workload();
+                "update_time":  test_update_time();
                 "resets":       test_resets();
                 "fault":        test_fault();
                 "clk_cnv_stop": test_clk_cnv_stop();
