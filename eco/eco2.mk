@@ -11,7 +11,7 @@ ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO2_RTL = $(sort $(wildcard $(ECO2_SRC)/rtl/*.v))
 ECO2_SYNTH := $(ECO2_BUILD)/synth/$(ECO2)_synth.v
 # Instances whose RTL the change touches: only there may a point of the netlists' comparison stay undecided
-ECO2_CHANGED_SCOPES := u_core.u_regs.
+ECO2_CHANGED_SCOPES := u_core.u_sequencer. u_core.u_regs.
 
 .PHONY: eco2-src eco2-synth
 

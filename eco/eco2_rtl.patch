@@ -1,3 +1,14 @@
+diff -ruN a/rtl/ptx_core.v b/rtl/ptx_core.v
+--- a/rtl/ptx_core.v
++++ b/rtl/ptx_core.v
+@@ -292,6 +292,7 @@
+         .update_done       (update_done),
+         .dac_free          (dac_free),
+         .dac_wr_en         (dac_wr_en),
++        .mbist_start       (mbist_start),
+         .mbist_busy        (mbist_busy),
+         .seq_state         (seq_state),
+         .pulse_active      (pulse_active),
 diff -ruN a/rtl/regs.v b/rtl/regs.v
 --- a/rtl/regs.v
 +++ b/rtl/regs.v
@@ -83,3 +94,25 @@ diff -ruN a/rtl/revision_tie.v b/rtl/revision_tie.v
 +    endgenerate
 +
 +endmodule
+diff -ruN a/rtl/sequencer.v b/rtl/sequencer.v
+--- a/rtl/sequencer.v
++++ b/rtl/sequencer.v
+@@ -27,6 +27,7 @@
+     input  wire        update_done,
+     input  wire [6:0]  dac_free,
+     input  wire        dac_wr_en,
++    input  wire        mbist_start,
+     input  wire        mbist_busy,
+     output wire [1:0]  seq_state,
+     output wire        pulse_active,
+@@ -208,7 +209,9 @@
+     assign in_drain = (state == DRAIN);
+     assign in_update = (state == UPDATE);
+ 
+-    assign start_allowed = ctrl_pulse_en & !fault_level & clock_ok & !cnv_rst_req_q & !mbist_busy;
++    // The register file grants an MBIST start against the idle state, and MBIST raises busy one cycle
++    // after the start. A trigger in the start cycle is ignored, so that MBIST alone owns the memories.
++    assign start_allowed = ctrl_pulse_en & !fault_level & clock_ok & !cnv_rst_req_q & !mbist_start & !mbist_busy;
+     assign trigger_request = trigger_edge | trigger_pending;
+     assign trigger_hold = trigger_request & host_busy & (in_idle | in_update) & start_allowed;
+     assign start = trigger_request & !host_busy & (in_idle | in_update) & start_allowed;
