@@ -57,7 +57,7 @@ edge of the clock named.
      - west
      - sg13g2_IOPadIn
      - clk_cnv
-     - input delay 2 ns to 9 ns
+     - input delay 2 ns to 9 ns. High in slot 0 of each ADC frame, once every 25 clk_cnv cycles.
    * - ``fault``
      - in
      - west
@@ -199,7 +199,7 @@ Register map
 
 Registers are 32 bits wide at word addresses. Unmapped addresses read 0 and ignore writes. Reserved
 bits read 0. Every register resets to 0 except ID, NORM and STATUS.cnv_in_reset, which reads 1 until
-the converter domain has left reset.
+16 core cycles after the core side of the converter FIFOs has left reset, whether clk_cnv runs or not.
 
 .. list-table::
    :header-rows: 1
@@ -598,10 +598,17 @@ Trigger
    * - trigger in the same cycle as the engine's last write
      - the order is free. Either the update completes and the pulse swaps its set in, or it is aborted
        and no swap follows.
+   * - trigger during a memory window access
+     - the pulse starts once the access has been answered, a few core cycles later
    * - trigger during PULSE or DRAIN
      - ignored with trigger_ignored
-   * - trigger while MBIST runs, fault is high, the converter domain is in reset or clk_cnv is lost
+   * - trigger while MBIST runs, fault is high, cnv_in_reset is 1 or clk_cnv is lost
      - ignored with trigger_ignored
+   * - start MBIST in the same cycle as a trigger
+     - the order is free. Either MBIST runs and the trigger is ignored with trigger_ignored, or the
+       pulse starts and the start is refused with access_refused.
+   * - trigger or memory window access in the cycle in which MBIST ends
+     - the order is free. It is ignored or refused as while MBIST runs, or taken as in IDLE.
 
 Fault, converter reset and converter clock
 ------------------------------------------
@@ -614,8 +621,9 @@ Fault, converter reset and converter clock
      - Outcome
    * - fault rises during PULSE or DRAIN
      - blank is high and dac_data is 0 two clk_cnv edges after the pin rises. The pulse ends at once
-       with fault_abort, the capture is invalid, no update and no swap follow, and the converter reset
-       is held for 16 core cycles. The bus stays blank until a new trigger with fault low.
+       with fault_abort, the capture is invalid, and the converter reset is held for 16 core cycles. An
+       abort starts no update and leaves the shadow mark as it is, so a bank that the host marked is
+       still swapped in at the next pulse. The bus stays blank until a new trigger with fault low.
    * - fault rises in IDLE or UPDATE
      - the bus is already blank. The DAC side starts no pulse frame until fault_q is low and its FIFO is
        empty, triggers are ignored while fault_level is 1, and a running update goes on.
@@ -695,7 +703,8 @@ only zero with blank high.
        bank 0 active with no mark, and NORM is 1.0. The DAC pins go to 0 with blank high at once. Memory
        contents are kept.
      - an SPI frame that starts 1 us after rst_n rises is accepted. A trigger is then ignored until the
-       host sets CTRL.pulse_en.
+       host sets CTRL.pulse_en. A trigger pin that is high when the core leaves reset counts as a rising
+       edge and sets trigger_ignored.
    * - cnv_reset (CTRL bit or the abort stretch)
      - resets the DAC and ADC sides, both FIFOs and the frame parity, so the first ADC frame after it
        has parity 0. The DAC pins go to 0 with blank high and dac_frame low at once.

@@ -131,20 +131,22 @@ FIFO has room for all 16 words of the frame, counting the words still in the dri
 PULSE ends when the DAC side reports that the last pulse frame has gone out. The sequencer then enters
 DRAIN, in which the feedback window completes. The window-done event is kept as a flag from the pulse
 start on, because for S > 256 + D the window closes while the pulse is still running, and DRAIN then
-ends at once. At the end of DRAIN an update starts if CTRL.update_en is 1 and the shadow bank is not
-marked valid. If CTRL.update_en is 1 but the mark is set, the update is skipped with
-EVENTS.update_skipped, so a set loaded by the host is not overwritten. With CTRL.update_en at 0 the
-sequencer returns to IDLE and raises no event. UPDATE ends with the engine's last shadow write, which
-sets the valid mark and EVENTS.update_done and latches UPDATE_CYCLES.
+ends at once. A drain waits for the feedback window. If the ADC stops framing, the drain lasts until an
+abort (fault, watchdog or CTRL.cnv_reset) or rst_n ends it. At the end of DRAIN an update starts if
+CTRL.update_en is 1 and the shadow bank is not marked valid. If CTRL.update_en is 1 but the mark is set,
+the update is skipped with EVENTS.update_skipped, so a set loaded by the host is not overwritten. With
+CTRL.update_en at 0 the sequencer returns to IDLE and raises no event. UPDATE ends with the engine's
+last shadow write, which sets the valid mark and EVENTS.update_done and latches UPDATE_CYCLES.
 
 A pulse is aborted by a fault event in PULSE or DRAIN, by the watchdog, or by a write of 1 to
 CTRL.cnv_reset in PULSE or DRAIN. The watchdog is the converter clock monitor of release 1.1 (below): it
 counts core cycles since the last frame tick in every state, and a pulse is aborted whenever the count
-stands at 134 (two frames). In release 1.0 it ran only in PULSE and DRAIN. An abort sends the sequencer straight to IDLE, marks the capture
-invalid (no update and no swap follow), lowers the capture enable and closes the feedback window. The
-converter reset request is then held for 16 core cycles, or for as long as CTRL.cnv_reset is 1. The DAC
-bus goes to zero with blank high and stays there until the next pulse, which needs a new trigger with
-the fault pin low.
+stands at 134 (two frames). In release 1.0 it ran only in PULSE and DRAIN. An abort sends the
+sequencer straight to IDLE, marks the capture invalid, lowers the capture enable and closes the
+feedback window. An abort starts no update and leaves the shadow mark as it is, so a bank that the host
+marked is still swapped in at the next pulse. The converter reset request is then held for 16 core
+cycles, or for as long as CTRL.cnv_reset is 1. The DAC bus goes to zero with blank high and stays there
+until the next pulse, which needs a new trigger with the fault pin low.
 
 
 Pipeline and frame timing
@@ -160,15 +162,15 @@ After that each frame takes its 16 words at slot 0, and the DAC side takes the l
 of the frame. At the slot 0 after the frame marked last, blank goes high and the DAC side reports the
 end of the pulse to the core.
 
-The fault pin is registered on clk_cnv in the west pin strip (fault_q). While fault_q is high the DAC
-output registers load zero and blank loads 1 at the next edge, so blank is high two converter edges after
-the pin rises, inside the three-cycle limit with the pin register counted. The DAC side then stops and
-sends no pulse frame until a converter reset, or until fault_q is low and the DAC FIFO is empty. A pulse
-frame that finds fewer than 16 words at its slot 0 blanks the bus and stops the DAC side until a
-converter reset, whatever fault_q does (this cannot happen at the specified clock rates). The core sees
-both through one synchronized stop flag, whose rising edge is the fault event, so an underflow ends the
-pulse with EVENTS.fault_abort. STATUS.fault_level shows the synchronized fault_q alone. The output
-registers dac_data, dac_frame and blank have no logic after them.
+The fault pin is registered on clk_cnv in the west pin strip (fault_q). While fault_q is high dac_data
+loads zero and blank loads 1 at the next edge, and dac_frame keeps marking slot 0. The bus is therefore
+blank two converter edges after the pin rises, inside the three-cycle limit with the pin register
+counted. The DAC side then stops and sends no pulse frame until a converter reset, or until fault_q is
+low and the DAC FIFO is empty. A pulse frame that finds fewer than 16 words at its slot 0 blanks the bus
+and stops the DAC side until a converter reset, whatever fault_q does (this cannot happen at the
+specified clock rates). The core sees both through one synchronized stop flag, whose rising edge is the
+fault event, so an underflow ends the pulse with EVENTS.fault_abort. STATUS.fault_level shows the
+synchronized fault_q alone. The output registers dac_data, dac_frame and blank have no logic after them.
 
 The ADC side registers adc_data and adc_frame at the pins. An ADC frame is the 16 words in the slots 0
 to 15 that start with adc_frame. The phase of adc_frame relative to dac_frame is free. The DAC side
@@ -573,7 +575,8 @@ directly.
      - rst_n or the converter reset request
      - two clk_core edges after both are clear
      - core side of both FIFOs. STATUS.cnv_in_reset is high from the assertion until 16 clk_core
-       cycles after the release, so the other converter resets and the fault synchronizer have settled.
+       cycles after the release, whether clk_cnv runs or not. With clk_cnv running, the other converter
+       resets and the fault synchronizer have settled by then.
    * - ``rst_spi_n``
      - spi_sclk
      - rst_n low or spi_cs_n high
