@@ -66,8 +66,8 @@ or the flow.
      - A fault in samples 100 to 149 pairs full drive with near-zero feedback, and the update raises the
        gain of the next pulse by up to 1.9 dB.
      - high
-     - A fault during a pulse marks the capture invalid, so no update and no swap follow, with an event
-       and an interrupt.
+     - A fault during a pulse marks the capture invalid, so no update follows, with an event and an
+       interrupt. The shadow mark is left as it is.
      - ``+test=fault``
    * - R8
      - With clk_cnv stopped in slot 9 the core waits forever with blank low, and sends the rest of the
