@@ -115,9 +115,8 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none \
 check_group_gates
 
 # Constraints again, now against the built tree
-# Port budgets count from the mean register arrival, which the SDC reads from the tree once
-# clock_tree_built is set.
-set ::clock_tree_built 1
+# Port budgets count from the clock edge at its pin, so with propagated clocks the tree's insertion
+# delay falls inside each budget.
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

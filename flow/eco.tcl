@@ -54,7 +54,6 @@ proc extract_corners {} {
 # Modes and scenes
 # The modes differ by case analysis on test_mode and scan_en and by their clocks, so a repair for
 # one can break another: all six scenes are timed together.
-set ::clock_tree_built 1
 set sdc_dir [file dirname $::env(SDC_FILE)]
 set modes {func shift capture}
 foreach mode $modes {

@@ -197,7 +197,6 @@ proc read_fast_libs {} {
 proc define_scenes {} {
     set slow_libs $::slow_libs
     set fast_libs $::fast_libs
-    set ::clock_tree_built 1
     set sdc_dir [file dirname $::env(SDC_FILE)]
     foreach mode $::modes {
         read_sdc -mode $mode $sdc_dir/ptx_$mode.sdc

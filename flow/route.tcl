@@ -17,7 +17,6 @@ foreach lib $fast_libs {
 
 load_stage cts
 
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 define_scene slow -liberty $slow_libs
 define_scene fast -liberty $fast_libs

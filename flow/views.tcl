@@ -31,7 +31,6 @@ set capacitance_scale(typ) 1.0
 set capacitance_scale(fast) 0.88
 
 load_stage final
-set ::clock_tree_built 1
 
 # Constraints without the board's driving cells
 # The timing model would count the driver of the clock port into every arc, so the Liberty views
