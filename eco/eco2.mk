@@ -58,4 +58,3 @@ signoff-function-eco2: eco2-src
 read-answer-eco2: eco2-src
 	$(MAKE) --no-print-directory read-answer READ_ANSWER_DESIGN=eco/ptx_eco2.json
 
-include flow/trial.mk

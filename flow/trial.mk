@@ -1,7 +1,9 @@
 # Trial metal-only change on a copy of release 1.2's final database: revision 0x13 and the SPI frame
 # flag, made from spare cells by rewiring and routing alone, one saved database a step
 #
-# Included from eco/eco2.mk, whose patched copy, final database and GDS rules it follows.
+# It follows eco/eco2.mk's patched copy, final database and GDS rules, and needs the release 1.2
+# database that it was written for, so it is outside the build: the README names the commit at which
+# it runs (there, eco/eco2.mk includes it).
 
 TRIAL := ptx_trial
 TRIAL_BUILD := build/$(TRIAL)
