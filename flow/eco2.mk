@@ -1,5 +1,5 @@
-# ECO 2 layout: release 1.1's routed database with the new ID read path, the revision tie pairs and the
-# spare groups, one saved database a step
+# ECO 2 layout: release 1.1's routed database with the new ID read path, the sequencer's new start
+# rule, the revision tie pairs and the spare groups, one saved database a step
 #
 # Included from eco/eco2.mk, after ECO 1's layout, whose stamp and layout rules it uses.
 

@@ -85,7 +85,8 @@ def main(start_def, final_def, prefix):
              'start = "build/ptx_eco1/final/ptx_eco1_final.def"',
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
              f"# {len(swept)} logic cells of release 1.1 that ECO 2 removed: the gates of the read answer's",
-             "# low byte that the import swept once the cones from the new netlist had taken their loads.",
+             "# low byte and of the sequencer's start rule that the import swept once the cones from the new",
+             "# netlist had taken their loads.",
              "# The spare flops and clock gates, which the clock_tree item counts as new sinks of a tree",
              "# although their clock pins are tied low and reach no tree.",
              f"# The {fill} fill cells on the sites that the spare groups and the new cells now hold are not",
@@ -95,7 +96,8 @@ def main(start_def, final_def, prefix):
     lines += names_block(swept + ["eco2_spare*_flop", "eco2_spare*_gate"])
     lines += ["]",
               'reason = "ECO 2 replaces the next-state logic of the read answer bits 7 to 0 with cones that read the '
-              'revision tie cells, and the old cones go once nothing reads them; the spare flops and clock gates '
+              'revision tie cells, and that of the sequencer registers behind its start rule with cones that '
+              'read mbist_start, and the old cones go once nothing reads them; the spare flops and clock gates '
               'have their clock pins tied low and join no clock tree; no other cell of release 1.1 moves or is '
               'removed"',
               END]

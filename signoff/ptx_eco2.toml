@@ -1,5 +1,6 @@
-# PTX release 1.2: ECO 2, spare cells and a metal-programmable revision, on the routed database of
-# release 1.1. Every mode, corner, port budget, crossing and workload is that of release 1.1.
+# PTX release 1.2: ECO 2, the MBIST start repair, spare cells and a metal-programmable revision, on
+# the routed database of release 1.1. Every mode, corner, port budget, crossing and workload is that
+# of release 1.1.
 
 include = "signoff/ptx_eco2.limits.toml"
 design = "eco/ptx_eco2.json"
@@ -13,8 +14,8 @@ patience = 4
 extra_rules = false
 
 [files]
-# The ECO netlist: release 1.1's ECO netlist with the cones of the read answer's low byte from the new
-# synthesis (make eco2-import), which the layout implements. The spare groups and the other cell of
+# The ECO netlist: release 1.1's ECO netlist with the cones of the read answer's low byte and of the
+# sequencer's start rule from the new synthesis (make eco2-import), which the layout implements. The spare groups and the other cell of
 # each revision tie pair are the layout's alone.
 synth = "build/ptx_eco2/import/ptx_eco2_eco.v"
 def = "build/ptx_eco2/final/ptx_eco2_final.def"
@@ -238,16 +239,16 @@ build = "make eco2-src"
 fails = "bench"
 
 # Targets of the change, set from its size before the sign-off run (derived in the run record): the
-# spare groups and revision tie pairs, the cones of the read answer's low byte with the repair's
-# buffers on top, the gates of the old cones that the import sweeps, and no cell of release 1.1
-# moved or resized.
+# spare groups and revision tie pairs, the cones of the read answer's low byte and of the
+# sequencer's start rule with the repair's buffers on top, the gates of the old cones that the import
+# sweeps, and no cell of release 1.1 moved or resized.
 [[goal]]
 figure = "cells_added"
-max = 4700
+max = 5100
 
 [[goal]]
 figure = "cells_removed"
-max = 250
+max = 550
 
 [[goal]]
 figure = "cells_resized"
@@ -259,7 +260,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3600
+max = 4600
 
 # The ECO against release 1.1's final layout
 # --- frozen table: begin ---
@@ -267,11 +268,12 @@ max = 3600
 [frozen]
 start = "build/ptx_eco1/final/ptx_eco1_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# 213 logic cells of release 1.1 that ECO 2 removed: the gates of the read answer's
-# low byte that the import swept once the cones from the new netlist had taken their loads.
+# 489 logic cells of release 1.1 that ECO 2 removed: the gates of the read answer's
+# low byte and of the sequencer's start rule that the import swept once the cones from the new
+# netlist had taken their loads.
 # The spare flops and clock gates, which the clock_tree item counts as new sinks of a tree
 # although their clock pins are tied low and reach no tree.
-# The 16344 fill cells on the sites that the spare groups and the new cells now hold are not
+# The 17254 fill cells on the sites that the spare groups and the new cells now hold are not
 # listed: the placement item does not judge fill, and the check fails a name that matches no
 # change (r29).
 except = [
@@ -323,12 +325,81 @@ except = [
     "_085513_", "_085514_", "_085515_", "_085516_",
     "_085517_", "_085518_", "_085519_", "_085520_",
     "_085521_", "_085522_", "_086862_", "_092279_",
-    "_092280_", "fanout18079", "fanout28585", "fanout28698",
+    "_092280_", "eco1__050102_", "eco1__053340_", "eco1__053427_",
+    "eco1__053534_", "eco1__053535_", "eco1__053541_", "eco1__053552_",
+    "eco1__053553_", "eco1__053554_", "eco1__053555_", "eco1__053556_",
+    "eco1__053557_", "eco1__053558_", "eco1__053559_", "eco1__053560_",
+    "eco1__053561_", "eco1__053562_", "eco1__053563_", "eco1__053564_",
+    "eco1__053565_", "eco1__053566_", "eco1__053567_", "eco1__053568_",
+    "eco1__053569_", "eco1__053570_", "eco1__053571_", "eco1__053572_",
+    "eco1__053573_", "eco1__053574_", "eco1__053588_", "eco1__054073_",
+    "eco1__055148_", "eco1__055753_", "eco1__055754_", "eco1__055755_",
+    "eco1__055756_", "eco1__055757_", "eco1__055758_", "eco1__055759_",
+    "eco1__055801_", "eco1__055802_", "eco1__055809_", "eco1__059354_",
+    "eco1__059356_", "eco1__059358_", "eco1__059359_", "eco1__059360_",
+    "eco1__059361_", "eco1__059362_", "eco1__059363_", "eco1__059364_",
+    "eco1__059365_", "eco1__059366_", "eco1__059367_", "eco1__059368_",
+    "eco1__059369_", "eco1__059370_", "eco1__059371_", "eco1__059372_",
+    "eco1__059373_", "eco1__059374_", "eco1__059375_", "eco1__059376_",
+    "eco1__064899_", "eco1__064900_", "eco1__064901_", "eco1__064902_",
+    "eco1__064903_", "eco1__064913_", "eco1__064914_", "eco1__064915_",
+    "eco1__065363_", "eco1__066877_", "eco1__069734_", "eco1__069737_",
+    "eco1__069830_", "eco1__069831_", "eco1__069833_", "eco1__069834_",
+    "eco1__069835_", "eco1__069836_", "eco1__070288_", "eco1__070341_",
+    "eco1__070377_", "eco1__070378_", "eco1__070379_", "eco1__070380_",
+    "eco1__070381_", "eco1__070382_", "eco1__070383_", "eco1__070384_",
+    "eco1__070385_", "eco1__070440_", "eco1__070467_", "eco1__070468_",
+    "eco1__070469_", "eco1__070470_", "eco1__070471_", "eco1__070473_",
+    "eco1__070474_", "eco1__070475_", "eco1__070476_", "eco1__070477_",
+    "eco1__070478_", "eco1__070479_", "eco1__070480_", "eco1__070481_",
+    "eco1__070482_", "eco1__070483_", "eco1__070484_", "eco1__071974_",
+    "eco1__071975_", "eco1__071976_", "eco1__071977_", "eco1__071978_",
+    "eco1__071979_", "eco1__071980_", "eco1__071981_", "eco1__071982_",
+    "eco1__071983_", "eco1__071984_", "eco1__071985_", "eco1__071986_",
+    "eco1__071987_", "eco1__071988_", "eco1__071989_", "eco1__072009_",
+    "eco1__073219_", "eco1__073537_", "eco1__073538_", "eco1__073539_",
+    "eco1__073540_", "eco1__073541_", "eco1__073542_", "eco1__073543_",
+    "eco1__074184_", "eco1__074186_", "eco1__074187_", "eco1__074188_",
+    "eco1__074190_", "eco1__074199_", "eco1__076858_", "eco1__077409_",
+    "eco1__078110_", "eco1__078111_", "eco1__078112_", "eco1__078240_",
+    "eco1__078241_", "eco1__081165_", "eco1__081166_", "eco1__081167_",
+    "eco1__081168_", "eco1__081169_", "eco1__081170_", "eco1__081171_",
+    "eco1__081172_", "eco1__081173_", "eco1__081174_", "eco1__081175_",
+    "eco1__081176_", "eco1__081245_", "eco1__081246_", "eco1__081247_",
+    "eco1__081248_", "eco1__081249_", "eco1__081250_", "eco1__081251_",
+    "eco1__081252_", "eco1__081253_", "eco1__081254_", "eco1__081255_",
+    "eco1__081256_", "eco1__081437_", "eco1__081438_", "eco1__081439_",
+    "eco1__081440_", "eco1__081441_", "eco1__081442_", "eco1__081443_",
+    "eco1__081444_", "eco1__081445_", "eco1__081446_", "eco1__081447_",
+    "eco1__081448_", "eco1__081449_", "eco1__081450_", "eco1__081451_",
+    "eco1__081452_", "eco1__081453_", "eco1__081454_", "eco1__081455_",
+    "eco1__081456_", "eco1__081457_", "eco1__081458_", "eco1__081459_",
+    "eco1__081460_", "eco1__081461_", "eco1__081462_", "eco1__081463_",
+    "eco1__081464_", "eco1__081465_", "eco1__081466_", "eco1__081467_",
+    "eco1__081468_", "eco1__081469_", "eco1__081470_", "eco1__081471_",
+    "eco1__081472_", "eco1__081473_", "eco1__081474_", "eco1__081475_",
+    "eco1__081476_", "eco1__081538_", "eco1__081539_", "eco1__081642_",
+    "eco1__081788_", "eco1__081789_", "eco1__082462_", "eco1__082463_",
+    "eco1__082464_", "eco1__082465_", "eco1__082528_", "eco1__082529_",
+    "eco1__082530_", "eco1__082531_", "eco1__082532_", "eco1__082533_",
+    "eco1__082534_", "eco1__082535_", "eco1__082536_", "eco1__082537_",
+    "eco1__082538_", "eco1__082539_", "eco1__082540_", "eco1__082541_",
+    "eco1__082542_", "eco1__082543_", "eco1__082544_", "eco1__082545_",
+    "eco1__082663_", "eco1__085637_", "eco1__085940_", "eco1__086073_",
+    "eco1__086074_", "eco1__086075_", "eco1__086076_", "eco1__086077_",
+    "eco1__086078_", "eco1__086079_", "eco1__086968_", "eco1__086981_",
+    "eco1__088531_", "eco1__088589_", "eco1__088590_", "eco1__088591_",
+    "eco1__089311_", "eco1__090419_", "eco1__091982_", "eco1_fanout29723",
+    "eco1_rebuffer29731", "eco1_rebuffer29754", "eco1_rebuffer29755", "eco1_rebuffer29756",
+    "eco1_rebuffer29757", "eco1_rebuffer29758", "eco1_rebuffer29761", "eco1_rebuffer29762",
+    "eco1_rebuffer29766", "eco1_rebuffer29767", "eco1_rebuffer29768", "eco1_rebuffer29769",
+    "eco1_rebuffer29770", "eco1_rebuffer29771", "eco1_rebuffer29772", "eco1_rebuffer29773",
+    "eco1_rebuffer29774", "fanout18079", "fanout28585", "fanout28698",
     "fanout28823", "fanout28870", "max_cap27335", "max_cap27336",
     "rebuffer14624", "rebuffer14625", "rebuffer14626", "rebuffer14627",
     "rebuffer19014", "rebuffer23535", "rebuffer23679", "rebuffer3737",
     "rebuffer3743", "rebuffer6423", "remap24221", "remap24222",
     "remap24339", "eco2_spare*_flop", "eco2_spare*_gate",
 ]
-reason = "ECO 2 replaces the next-state logic of the read answer bits 7 to 0 with cones that read the revision tie cells, and the old cones go once nothing reads them; the spare flops and clock gates have their clock pins tied low and join no clock tree; no other cell of release 1.1 moves or is removed"
+reason = "ECO 2 replaces the next-state logic of the read answer bits 7 to 0 with cones that read the revision tie cells, and that of the sequencer registers behind its start rule with cones that read mbist_start, and the old cones go once nothing reads them; the spare flops and clock gates have their clock pins tied low and join no clock tree; no other cell of release 1.1 moves or is removed"
 # --- frozen table: end ---
