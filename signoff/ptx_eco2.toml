@@ -216,8 +216,8 @@ what = "latch"
 names = ["*_lockup"]
 reason = "lockup latches where a scan chain changes clock within its group, at the converter and SPI roots that test mode muxes to the group clock"
 
-# Faults of ECO 1, planted in ECO 1's patch, which the patched copy of release 1.2 carries too, and of
-# ECO 2: each undoes one rule of the change in the patched copy, and the bench must fail.
+# Faults of ECO 1 and of ECO 2: each undoes one rule of the change in the patched copy, and the bench
+# must fail. ECO 1's trigger rule is planted in ECO 2's patch, which rewrites that line.
 [[fault]]
 patch = "tests/faults/eco1_e1_edge_abort.patch"
 build = "make eco2-src"
@@ -229,12 +229,17 @@ build = "make eco2-src"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/eco1_trigger_ignores_monitor.patch"
+patch = "tests/faults/eco2_trigger_ignores_monitor.patch"
 build = "make eco2-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/eco2_revision_bit4_tielo.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_mbist_start_ignored.patch"
 build = "make eco2-src"
 fails = "bench"
 
