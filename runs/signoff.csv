@@ -33,17 +33,17 @@ ptx_eco1,timed_endpoints,80998
 ptx_eco1,wire_length_um,5.70103e+06
 ptx_eco2,bench_power_from_ns,3.53384e+06
 ptx_eco2,bench_power_to_ns,3.77464e+06
-ptx_eco2,bench_update_cycles,14945
-ptx_eco2,cell_area_um2,1.24979e+06
+ptx_eco2,bench_update_cycles,16811
+ptx_eco2,cell_area_um2,1.25055e+06
 ptx_eco2,core_area_um2,4.48084e+06
 ptx_eco2,die_area_um2,8.2944e+06
 ptx_eco2,excepted_endpoints,23212
 ptx_eco2,exceptions,15
-ptx_eco2,hold_slack_ns,0.071875
+ptx_eco2,hold_slack_ns,0.071876
 ptx_eco2,max_delays_ns,37.5
 ptx_eco2,period_ns,7.5
-ptx_eco2,power_mw,71.417
-ptx_eco2,setup_slack_ns,0.243071
-ptx_eco2,synth_cells,60791
+ptx_eco2,power_mw,71.4209
+ptx_eco2,setup_slack_ns,0.322316
+ptx_eco2,synth_cells,60894
 ptx_eco2,timed_endpoints,80998
-ptx_eco2,wire_length_um,5.78175e+06
+ptx_eco2,wire_length_um,5.78101e+06
