@@ -24,13 +24,15 @@ TIME = /usr/bin/time -f "%e s %M kB" -o
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates, because a new
 # checkout gives every file a new date while build/ may keep the results of earlier runs.
+# Each make writes its sum to a file of its own and renames it into place, since CI runs several
+# makes side by side that all rewrite the same stamps.
 stamp = $(BUILD)/stamps/$(1).sha
 
 define content_stamp
 $(call stamp,$(1)): FORCE
 	@mkdir -p $$(dir $$@)
-	@{ cat $(2); echo "$(3)"; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { cat $(2); echo "$(3)"; } | sha256sum > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
