@@ -5,6 +5,7 @@ TOP := ptx_top
 BUILD := build/$(DESIGN)
 
 THREADS ?= 8
+CHECK_JOBS ?= 4
 LANES ?= 1
 PLACE_TIMING_DRIVEN ?= 1
 RTL ?= $(sort $(wildcard rtl/*.v))
@@ -141,16 +142,59 @@ reset-x:
 	grep -q "RESET X CHECK PASS" $(RESET_X_DIR)/run.log
 
 # Sign-off runs
+# The function and early runs take CHECK_JOBS cores each.
 SIGNOFF_CONFIG := signoff/ptx.toml
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-early
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff_function
 
 signoff-early: $(call stage_db,place)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN)_place.def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_JOBS) --early $(BUILD)/place/$(DESIGN)_place.def \
+	    --out $(BUILD)/signoff_early
+
+# Early checks of the ECO levels
+# An ECO level is laid out only as a patch of the routed database before it, which CI does not build.
+# Its synthesized netlist alone stops the early check, because the func SDC names the scan data pins
+# (*/SCD) that the scan swap brings in, and a swapped but unstitched netlist fails the exceptions
+# check on the scan-in bound. So the level's netlist goes through release 1.0's stages up to
+# placement with scan stitching, in a folder of its own, and the early check reads that DEF.
+NETLIST_PLACE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl) flow/setup.tcl flow/pad_plan.tcl \
+    flow/scan_stitch.tcl $(SDC)
+
+# Arguments: netlist, folder
+define place_netlist
+	rm -rf $(2)
+	for stage in $(STAGES); do \
+	    mkdir -p $(2)/$$stage; \
+	    BUILD_DIR=$(abspath $(2)) SYNTH_NETLIST=$(abspath $(1)) $(TIME) $(2)/$$stage/time.txt \
+	        $(LAYOUT) flow/$$stage.tcl > $(2)/$$stage/$$stage.log 2>&1 || { tail -20 $(2)/$$stage/$$stage.log; exit 1; }; \
+	done
+	tail -1 $(2)/place/time.txt
+endef
+
+ECO1_NETLIST_PLACE := $(ECO1_BUILD)/netlist_place
+ECO2_NETLIST_PLACE := $(ECO2_BUILD)/netlist_place
+
+.PHONY: signoff-early-eco1 signoff-early-eco2
+
+$(eval $(call content_stamp,eco1_netlist_place,$(NETLIST_PLACE_FILES)))
+
+$(ECO1_NETLIST_PLACE)/place/$(DESIGN)_place.def: $(ECO1_SYNTH) $(call stamp,eco1_netlist_place)
+	$(call place_netlist,$(ECO1_SYNTH),$(ECO1_NETLIST_PLACE))
+
+signoff-early-eco1: $(ECO1_NETLIST_PLACE)/place/$(DESIGN)_place.def
+	signoff run $(ECO1_CONFIG) -j $(CHECK_JOBS) --early $< --out $(ECO1_BUILD)/signoff_early
+
+$(eval $(call content_stamp,eco2_netlist_place,$(NETLIST_PLACE_FILES)))
+
+$(ECO2_NETLIST_PLACE)/place/$(DESIGN)_place.def: $(ECO2_SYNTH) $(call stamp,eco2_netlist_place)
+	$(call place_netlist,$(ECO2_SYNTH),$(ECO2_NETLIST_PLACE))
+
+signoff-early-eco2: $(ECO2_NETLIST_PLACE)/place/$(DESIGN)_place.def
+	signoff run $(ECO2_CONFIG) -j $(CHECK_JOBS) --early $< --out $(ECO2_BUILD)/signoff_early
 
 # Continuous integration: every step runs, then a summary
 CI_STEPS := signoff-function signoff-function-eco1 place place-checks place-checks-selftest equiv equiv-selftest signoff-early \
@@ -327,7 +371,7 @@ drc-extra-clips-eco2: eco2-finish
 
 # Function checks of the patched copy, as CI runs them
 signoff-function-eco1: eco1-src
-	signoff run $(ECO1_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(ECO1_BUILD)/signoff_function
+	signoff run $(ECO1_CONFIG) -j $(CHECK_JOBS) --only $(SIGNOFF_FUNCTION) --out $(ECO1_BUILD)/signoff_function
 
 # The read answer check on the patched copy's bench
 .PHONY: read-answer-eco1

@@ -200,7 +200,7 @@ read-answer: tb/ptx_read_answer.sv $(READ_ANSWER_DESIGN)
 	mkdir -p $(READ_ANSWER_DIR)
 	sh tb/kit_models.sh $(abspath $(READ_ANSWER_DIR))/kit
 	python3 -c "$$READ_ANSWER_LISTS" $(READ_ANSWER_DESIGN) $(READ_ANSWER_DIR) "$(FOUR_STATE_SIM)"
-	xargs -P 4 -d '\n' -n 1 sh -c < $(READ_ANSWER_DIR)/runs.txt
+	xargs -P $(CHECK_JOBS) -d '\n' -n 1 sh -c < $(READ_ANSWER_DIR)/runs.txt
 	@status=0; runs=0; \
 	for log in $(READ_ANSWER_DIR)/run.*.log; do \
 	    runs=$$((runs + 1)); \

@@ -50,7 +50,7 @@ ECO2_CONFIG := signoff/ptx_eco2.toml
 .PHONY: signoff-function-eco2
 
 signoff-function-eco2: eco2-src
-	signoff run $(ECO2_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(ECO2_BUILD)/signoff_function
+	signoff run $(ECO2_CONFIG) -j $(CHECK_JOBS) --only $(SIGNOFF_FUNCTION) --out $(ECO2_BUILD)/signoff_function
 
 # The read answer check on the patched copy's bench
 .PHONY: read-answer-eco2
