@@ -196,25 +196,70 @@ $(ECO2_NETLIST_PLACE)/place/$(DESIGN)_place.def: $(ECO2_SYNTH) $(call stamp,eco2
 signoff-early-eco2: $(ECO2_NETLIST_PLACE)/place/$(DESIGN)_place.def
 	signoff run $(ECO2_CONFIG) -j $(CHECK_JOBS) --early $< --out $(ECO2_BUILD)/signoff_early
 
-# Continuous integration: every step runs, then a summary
-CI_STEPS := signoff-function signoff-function-eco1 place place-checks place-checks-selftest equiv equiv-selftest signoff-early \
-    check-floorplan check-scan check-selftest reset-x reset-rules-selftest read-answer read-answer-selftest \
-    read-answer-eco1 signoff-function-eco2 read-answer-eco2 eco2-spares-doc-selftest check-split-nets-selftest drc-extra-clips-selftest
+# Continuous integration
+# Every step runs, with its log in build/ptx/ci, then a summary. The function checks of the three
+# levels, the longest steps, run side by side on CI_FUNCTION_CORES each, beside one line of all
+# other steps in the order below on CI_LINE_CORES, so that CI takes at most 15 cores. A step whose
+# needed step failed is not run and counts as failed.
+CI_FUNCTION_STEPS := signoff-function signoff-function-eco1 signoff-function-eco2
+CI_LINE_STEPS := eco1-src eco2-src place signoff-early place-checks place-checks-selftest equiv equiv-selftest \
+    check-floorplan check-scan check-selftest drc-extra-clips-selftest reset-x reset-rules-selftest read-answer \
+    read-answer-selftest eco1-synth signoff-early-eco1 read-answer-eco1 eco2-synth signoff-early-eco2 \
+    read-answer-eco2 eco2-spares-doc-selftest check-split-nets-selftest
+CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LINE_STEPS)
+CI_FUNCTION_CORES := 4
+CI_LINE_CORES := 3
+CI_DIR := $(BUILD)/ci
+ci_result = $(patsubst %,$(CI_DIR)/%.result,$(1))
 
-.PHONY: ci
+# Steps that a step needs
+$(foreach step,place-checks place-checks-selftest equiv equiv-selftest signoff-early check-floorplan check-scan \
+    drc-extra-clips-selftest,$(eval CI_NEEDS.$(step) := place))
+$(foreach step,signoff-function-eco1 eco1-synth read-answer-eco1,$(eval CI_NEEDS.$(step) := eco1-src))
+$(foreach step,signoff-function-eco2 eco2-synth read-answer-eco2,$(eval CI_NEEDS.$(step) := eco2-src))
+CI_NEEDS.signoff-early-eco1 := eco1-synth
+CI_NEEDS.signoff-early-eco2 := eco2-synth
+$(foreach step,$(CI_STEPS),$(eval $(call ci_result,$(step)): $(call ci_result,$(CI_NEEDS.$(step)))))
+
+.PHONY: ci ci-steps ci-line
+.NOTPARALLEL: ci-line
 
 ci:
-	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-steps; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	        echo "ci: $$step passed"; passed=$$((passed + 1)); \
-	    else \
-	        echo "ci: $$step FAILED"; tail -25 $(BUILD)/ci/$$step.log; failed=$$((failed + 1)); \
-	    fi; \
+	    if grep -qx passed $(CI_DIR)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
 	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-steps: $(call ci_result,$(CI_FUNCTION_STEPS)) ci-line
+
+ci-line: $(call ci_result,$(CI_LINE_STEPS))
+
+# One step, with its cores pinned
+# The step's own make runs its recipes one at a time, so that it takes no more cores than given.
+$(CI_DIR)/%.result:
+	@start=$$(date +%s); \
+	cores=$(if $(filter $*,$(CI_FUNCTION_STEPS)),$(CI_FUNCTION_CORES),$(CI_LINE_CORES)); \
+	missing=; \
+	for step in $(CI_NEEDS.$*); do grep -qx passed $(CI_DIR)/$$step.result || missing="$$missing $$step"; done; \
+	if test -n "$$missing"; then \
+	    echo "not run: it needs$$missing, which failed" > $(CI_DIR)/$*.log; status=1; \
+	else \
+	    $(MAKE) --no-print-directory -j 1 $* THREADS=$$cores CHECK_JOBS=$$cores > $(CI_DIR)/$*.log 2>&1; status=$$?; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if test $$status -eq 0; then \
+	    echo passed > $@; echo "ci: $* passed in $$seconds s on $$cores cores"; \
+	else \
+	    echo FAILED > $@; echo "ci: $* FAILED in $$seconds s"; tail -25 $(CI_DIR)/$*.log; \
+	fi
 
 # Whole sign-off of every level: release 1.0 (ptx), ECO 1 on its routed database (ptx_eco1) and ECO 2
 # on ECO 1's (ptx_eco2). Each level gets every stage to the GDS, the sign-off command, its shift-mode
