@@ -198,16 +198,21 @@ signoff-early-eco2: $(ECO2_NETLIST_PLACE)/place/$(DESIGN)_place.def
 
 # Continuous integration
 # Every step runs, with its log in build/ptx/ci, then a summary. The function checks of the three
-# levels, the longest steps, run side by side on CI_FUNCTION_CORES each, beside one line of all
-# other steps in the order below on CI_LINE_CORES, so that CI takes at most 15 cores. A step whose
-# needed step failed is not run and counts as failed.
-CI_FUNCTION_STEPS := signoff-function signoff-function-eco1 signoff-function-eco2
-CI_LINE_STEPS := eco1-src eco2-src place signoff-early place-checks place-checks-selftest equiv equiv-selftest \
-    check-floorplan check-scan check-selftest drc-extra-clips-selftest reset-x reset-rules-selftest read-answer \
-    read-answer-selftest eco1-synth signoff-early-eco1 read-answer-eco1 eco2-synth signoff-early-eco2 \
-    read-answer-eco2 eco2-spares-doc-selftest check-split-nets-selftest
-CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LINE_STEPS)
-CI_FUNCTION_CORES := 4
+# levels are the longest steps, so each level's runs first in a lane of its own on CI_LANE_CORES,
+# the ECO levels' early checks after them, beside one line of all other steps on CI_LINE_CORES.
+# The steps of a lane or of the line run one at a time in the order given, so CI takes at most 15
+# cores. A step whose needed step failed is not run and counts as failed.
+CI_LANES := ptx ptx_eco1 ptx_eco2
+CI_LANE.ptx := signoff-function
+CI_LANE.ptx_eco1 := signoff-function-eco1 signoff-early-eco1
+CI_LANE.ptx_eco2 := signoff-function-eco2 signoff-early-eco2
+CI_LANE_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
+CI_LINE_STEPS := eco1-src eco2-src eco1-synth eco2-synth place signoff-early place-checks place-checks-selftest \
+    equiv equiv-selftest check-floorplan check-scan check-selftest drc-extra-clips-selftest reset-x \
+    reset-rules-selftest read-answer read-answer-selftest read-answer-eco1 read-answer-eco2 eco2-spares-doc-selftest \
+    check-split-nets-selftest
+CI_STEPS := $(CI_LANE_STEPS) $(CI_LINE_STEPS)
+CI_LANE_CORES := 4
 CI_LINE_CORES := 3
 CI_DIR := $(BUILD)/ci
 ci_result = $(patsubst %,$(CI_DIR)/%.result,$(1))
@@ -221,14 +226,14 @@ CI_NEEDS.signoff-early-eco1 := eco1-synth
 CI_NEEDS.signoff-early-eco2 := eco2-synth
 $(foreach step,$(CI_STEPS),$(eval $(call ci_result,$(step)): $(call ci_result,$(CI_NEEDS.$(step)))))
 
-.PHONY: ci ci-steps ci-line
-.NOTPARALLEL: ci-line
+.PHONY: ci ci-steps ci-line $(addprefix ci-lane-,$(CI_LANES))
+.NOTPARALLEL: ci-line $(addprefix ci-lane-,$(CI_LANES))
 
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-steps; \
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES) line) --output-sync=target ci-steps; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    if grep -qx passed $(CI_DIR)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \
@@ -238,7 +243,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-steps: $(call ci_result,$(CI_FUNCTION_STEPS)) ci-line
+ci-steps: $(addprefix ci-lane-,$(CI_LANES)) ci-line
+
+$(foreach lane,$(CI_LANES),$(eval ci-lane-$(lane): $(call ci_result,$(CI_LANE.$(lane)))))
 
 ci-line: $(call ci_result,$(CI_LINE_STEPS))
 
@@ -246,7 +253,7 @@ ci-line: $(call ci_result,$(CI_LINE_STEPS))
 # The step's own make runs its recipes one at a time, so that it takes no more cores than given.
 $(CI_DIR)/%.result:
 	@start=$$(date +%s); \
-	cores=$(if $(filter $*,$(CI_FUNCTION_STEPS)),$(CI_FUNCTION_CORES),$(CI_LINE_CORES)); \
+	cores=$(if $(filter $*,$(CI_LANE_STEPS)),$(CI_LANE_CORES),$(CI_LINE_CORES)); \
 	missing=; \
 	for step in $(CI_NEEDS.$*); do grep -qx passed $(CI_DIR)/$$step.result || missing="$$missing $$step"; done; \
 	if test -n "$$missing"; then \
