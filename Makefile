@@ -5,6 +5,7 @@ TOP := ptx_top
 BUILD := build/$(DESIGN)
 
 THREADS ?= 8
+CHECK_JOBS ?= 4
 LANES ?= 1
 PLACE_TIMING_DRIVEN ?= 1
 RTL ?= $(sort $(wildcard rtl/*.v))
@@ -24,13 +25,15 @@ TIME = /usr/bin/time -f "%e s %M kB" -o
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates, because a new
 # checkout gives every file a new date while build/ may keep the results of earlier runs.
+# Each make writes its sum to a file of its own and renames it into place, since CI runs several
+# makes side by side that all rewrite the same stamps.
 stamp = $(BUILD)/stamps/$(1).sha
 
 define content_stamp
 $(call stamp,$(1)): FORCE
 	@mkdir -p $$(dir $$@)
-	@{ cat $(2); echo "$(3)"; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { cat $(2); echo "$(3)"; } | sha256sum > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
@@ -139,36 +142,131 @@ reset-x:
 	grep -q "RESET X CHECK PASS" $(RESET_X_DIR)/run.log
 
 # Sign-off runs
+# The function and early runs take CHECK_JOBS cores each.
 SIGNOFF_CONFIG := signoff/ptx.toml
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-early
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff_function
 
 signoff-early: $(call stage_db,place)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN)_place.def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_JOBS) --early $(BUILD)/place/$(DESIGN)_place.def \
+	    --out $(BUILD)/signoff_early
 
-# Continuous integration: every step runs, then a summary
-CI_STEPS := signoff-function signoff-function-eco1 place place-checks place-checks-selftest equiv equiv-selftest signoff-early \
-    check-floorplan check-scan check-selftest reset-x reset-rules-selftest read-answer read-answer-selftest \
-    read-answer-eco1 signoff-function-eco2 read-answer-eco2 eco2-spares-doc-selftest check-split-nets-selftest drc-extra-clips-selftest
+# Early checks of the ECO levels
+# An ECO level is laid out only as a patch of the routed database before it, which CI does not build.
+# Its synthesized netlist alone stops the early check, because the func SDC names the scan data pins
+# (*/SCD) that the scan swap brings in, and a swapped but unstitched netlist fails the exceptions
+# check on the scan-in bound. So the level's netlist goes through release 1.0's stages up to
+# placement with scan stitching, in a folder of its own, and the early check reads that DEF.
+NETLIST_PLACE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl) flow/setup.tcl flow/pad_plan.tcl \
+    flow/scan_stitch.tcl $(SDC)
 
-.PHONY: ci
+# Arguments: netlist, folder
+define place_netlist
+	rm -rf $(2)
+	for stage in $(STAGES); do \
+	    mkdir -p $(2)/$$stage; \
+	    BUILD_DIR=$(abspath $(2)) SYNTH_NETLIST=$(abspath $(1)) $(TIME) $(2)/$$stage/time.txt \
+	        $(LAYOUT) flow/$$stage.tcl > $(2)/$$stage/$$stage.log 2>&1 || { tail -20 $(2)/$$stage/$$stage.log; exit 1; }; \
+	done
+	tail -1 $(2)/place/time.txt
+endef
+
+ECO1_NETLIST_PLACE := $(ECO1_BUILD)/netlist_place
+ECO2_NETLIST_PLACE := $(ECO2_BUILD)/netlist_place
+
+.PHONY: signoff-early-eco1 signoff-early-eco2
+
+$(eval $(call content_stamp,eco1_netlist_place,$(NETLIST_PLACE_FILES)))
+
+$(ECO1_NETLIST_PLACE)/place/$(DESIGN)_place.def: $(ECO1_SYNTH) $(call stamp,eco1_netlist_place)
+	$(call place_netlist,$(ECO1_SYNTH),$(ECO1_NETLIST_PLACE))
+
+signoff-early-eco1: $(ECO1_NETLIST_PLACE)/place/$(DESIGN)_place.def
+	signoff run $(ECO1_CONFIG) -j $(CHECK_JOBS) --early $< --out $(ECO1_BUILD)/signoff_early
+
+$(eval $(call content_stamp,eco2_netlist_place,$(NETLIST_PLACE_FILES)))
+
+$(ECO2_NETLIST_PLACE)/place/$(DESIGN)_place.def: $(ECO2_SYNTH) $(call stamp,eco2_netlist_place)
+	$(call place_netlist,$(ECO2_SYNTH),$(ECO2_NETLIST_PLACE))
+
+signoff-early-eco2: $(ECO2_NETLIST_PLACE)/place/$(DESIGN)_place.def
+	signoff run $(ECO2_CONFIG) -j $(CHECK_JOBS) --early $< --out $(ECO2_BUILD)/signoff_early
+
+# Continuous integration
+# Every step runs, with its log in build/ptx/ci, then a summary. The function checks of the three
+# levels are the longest steps, so each level's runs first in a lane of its own on CI_LANE_CORES,
+# the ECO levels' early checks after them, beside one line of all other steps on CI_LINE_CORES.
+# The steps of a lane or of the line run one at a time in the order given, so CI takes at most 15
+# cores. A step whose needed step failed is not run and counts as failed.
+CI_LANES := ptx ptx_eco1 ptx_eco2
+CI_LANE.ptx := signoff-function
+CI_LANE.ptx_eco1 := signoff-function-eco1 signoff-early-eco1
+CI_LANE.ptx_eco2 := signoff-function-eco2 signoff-early-eco2
+CI_LANE_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
+CI_LINE_STEPS := eco1-src eco2-src eco1-synth eco2-synth place signoff-early place-checks place-checks-selftest \
+    equiv equiv-selftest check-floorplan check-scan check-selftest drc-extra-clips-selftest reset-x \
+    reset-rules-selftest read-answer read-answer-selftest read-answer-eco1 read-answer-eco2 eco2-spares-doc-selftest \
+    check-split-nets-selftest
+CI_STEPS := $(CI_LANE_STEPS) $(CI_LINE_STEPS)
+CI_LANE_CORES := 4
+CI_LINE_CORES := 3
+CI_DIR := $(BUILD)/ci
+ci_result = $(patsubst %,$(CI_DIR)/%.result,$(1))
+
+# Steps that a step needs
+$(foreach step,place-checks place-checks-selftest equiv equiv-selftest signoff-early check-floorplan check-scan \
+    drc-extra-clips-selftest,$(eval CI_NEEDS.$(step) := place))
+$(foreach step,signoff-function-eco1 eco1-synth read-answer-eco1,$(eval CI_NEEDS.$(step) := eco1-src))
+$(foreach step,signoff-function-eco2 eco2-synth read-answer-eco2,$(eval CI_NEEDS.$(step) := eco2-src))
+CI_NEEDS.signoff-early-eco1 := eco1-synth
+CI_NEEDS.signoff-early-eco2 := eco2-synth
+$(foreach step,$(CI_STEPS),$(eval $(call ci_result,$(step)): $(call ci_result,$(CI_NEEDS.$(step)))))
+
+.PHONY: ci ci-steps ci-line $(addprefix ci-lane-,$(CI_LANES))
+.NOTPARALLEL: ci-line $(addprefix ci-lane-,$(CI_LANES))
 
 ci:
-	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES) line) --output-sync=target ci-steps; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	        echo "ci: $$step passed"; passed=$$((passed + 1)); \
-	    else \
-	        echo "ci: $$step FAILED"; tail -25 $(BUILD)/ci/$$step.log; failed=$$((failed + 1)); \
-	    fi; \
+	    if grep -qx passed $(CI_DIR)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
 	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-steps: $(addprefix ci-lane-,$(CI_LANES)) ci-line
+
+$(foreach lane,$(CI_LANES),$(eval ci-lane-$(lane): $(call ci_result,$(CI_LANE.$(lane)))))
+
+ci-line: $(call ci_result,$(CI_LINE_STEPS))
+
+# One step, with its cores pinned
+# The step's own make runs its recipes one at a time, so that it takes no more cores than given.
+$(CI_DIR)/%.result:
+	@start=$$(date +%s); \
+	cores=$(if $(filter $*,$(CI_LANE_STEPS)),$(CI_LANE_CORES),$(CI_LINE_CORES)); \
+	missing=; \
+	for step in $(CI_NEEDS.$*); do grep -qx passed $(CI_DIR)/$$step.result || missing="$$missing $$step"; done; \
+	if test -n "$$missing"; then \
+	    echo "not run: it needs$$missing, which failed" > $(CI_DIR)/$*.log; status=1; \
+	else \
+	    $(MAKE) --no-print-directory -j 1 $* THREADS=$$cores CHECK_JOBS=$$cores > $(CI_DIR)/$*.log 2>&1; status=$$?; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if test $$status -eq 0; then \
+	    echo passed > $@; echo "ci: $* passed in $$seconds s on $$cores cores"; \
+	else \
+	    echo FAILED > $@; echo "ci: $* FAILED in $$seconds s"; tail -25 $(CI_DIR)/$*.log; \
+	fi
 
 # Whole sign-off of every level: release 1.0 (ptx), ECO 1 on its routed database (ptx_eco1) and ECO 2
 # on ECO 1's (ptx_eco2). Each level gets every stage to the GDS, the sign-off command, its shift-mode
@@ -325,7 +423,7 @@ drc-extra-clips-eco2: eco2-finish
 
 # Function checks of the patched copy, as CI runs them
 signoff-function-eco1: eco1-src
-	signoff run $(ECO1_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(ECO1_BUILD)/signoff_function
+	signoff run $(ECO1_CONFIG) -j $(CHECK_JOBS) --only $(SIGNOFF_FUNCTION) --out $(ECO1_BUILD)/signoff_function
 
 # The read answer check on the patched copy's bench
 .PHONY: read-answer-eco1
