@@ -87,7 +87,7 @@
       "+test=loop_delay,update_time",
       "+test=long_gap",
       "+test=interp",
-      "+test=spi_first,mbist",
+      "+test=spi_first,mbist,mbist_meet_off",
       "+test=adc_phases",
       "+test=odd_gap",
       "+test=shift_power"

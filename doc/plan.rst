@@ -846,6 +846,11 @@ registers against the model.
        memories loaded. Exactly one request wins at each step, either MBIST (mbist_done and
        trigger_ignored, MBIST_RESULT 0, no pulse_active and no frame) or the pulse (pulse_done and
        access_refused, every DAC word as the model gives it, the memories as loaded)
+   * - ``mbist_meet_off``, joined to ``+test=spi_first,mbist`` in every release
+     - the same sweep with CTRL.pulse_en cleared before the write and set again after mbist_done, as the
+       host must do on releases 1.0 and 1.1. MBIST runs alone at every step (mbist_done and
+       trigger_ignored, MBIST_RESULT 0, the background in one ENV and one COEF word, no pulse_active and no
+       frame), and a pulse after the sweep ends with pulse_done
    * - ``+test=adc_phases``
      - 25 short pulses, one at each phase of adc_frame against dac_frame, feedback frame 0 and parity
        held to this specification

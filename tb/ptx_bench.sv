@@ -1844,8 +1844,11 @@ package ptx_bench_pkg;
 
         // One step: the trigger pin rises half_cycles half core cycles after SPI edge 56 of the start-MBIST write
         // (before it where negative) and stays high for 20 ns. The write starts 1 ns after a rising clk_core edge and
-        // its edge 56 comes 740 core cycles later, so every trigger rises 1 ns after a clk_core edge.
-        task mbist_meet_step(input int half_cycles, output string outcome, output bit memories_lost);
+        // its edge 56 comes 740 core cycles later, so every trigger rises 1 ns after a clk_core edge. With pulse_off
+        // set the step works as a host of releases 1.0 and 1.1 must: CTRL.pulse_en is cleared before the write and
+        // set again once mbist_done has been read, and MBIST is the only outcome accepted.
+        task mbist_meet_step(input int half_cycles, input bit pulse_off, output string outcome,
+                             output bit memories_lost);
             realtime t_step;
             realtime deadline;
             logic [31:0] status;
@@ -1860,9 +1863,11 @@ package ptx_bench_pkg;
             bit mbist_ran;
             string label;
 
-            label = $sformatf("trigger %s core cycles from the MBIST start", half_cycles_text(half_cycles));
+            label = $sformatf("trigger %s core cycles from the MBIST start%s", half_cycles_text(half_cycles),
+                              pulse_off ? " with pulse_en low" : "");
             pulses_before = pulses_seen;
             frames_before = frames_checked;
+            if (pulse_off) reg_write(ADDR_CTRL, 32'h0);
             expect_pulse(label);
 
             @(posedge pins.clk_core);
@@ -1902,6 +1907,7 @@ package ptx_bench_pkg;
             mbist_ran = busy_seen || (events & 32'(E_MBIST_DONE)) != 0;
             if (pins.irq !== ((events & 32'(E_MBIST_DONE)) != 0))
                 fail($sformatf("%s: irq = %b with EVENTS 0x%08h and only mbist_done enabled", label, pins.irq, events));
+            if (pulse_off) reg_write(ADDR_CTRL, CTRL_PULSE_EN);
             memories_lost = mbist_ran;
 
             if (pulse_ran && mbist_ran) begin
@@ -1923,8 +1929,15 @@ package ptx_bench_pkg;
                 if (value !== MBIST_BACKGROUND)
                     fail($sformatf("%s: ENV RAM 0 word 0 = 0x%08h after MBIST, expected 0x%08h", label, value,
                                    MBIST_BACKGROUND));
+                reg_read(coef_address(0, 55, 1), value);
+                if (value !== MBIST_BACKGROUND)
+                    fail($sformatf("%s: COEF bank 0 word 55 = 0x%08h after MBIST, expected 0x%08h", label, value,
+                                   MBIST_BACKGROUND));
             end else begin
                 outcome = "pulse";
+                if (pulse_off)
+                    fail($sformatf("%s: a pulse started and MBIST did not run, EVENTS = %s", label,
+                                   event_names(events)));
                 if (events !== 32'(E_PULSE_DONE | E_ACCESS_REFUSED))
                     fail($sformatf("%s: the pulse ran with EVENTS = %s, expected %s", label, event_names(events),
                                    event_names(32'(E_PULSE_DONE | E_ACCESS_REFUSED))));
@@ -1967,9 +1980,11 @@ package ptx_bench_pkg;
         // EVENTS clear and the envelopes and active bank as loaded. They are loaded again only after a step in which
         // MBIST ran, since a pulse leaves them as they were. Bank 1 is loaded once, because no outcome reads it and
         // loading it at every step would add 0.65 ms each time and bring the run near the bench watchdog.
-        task test_mbist_meet();
+        // With pulse_off every step must end in MBIST alone, and a closing pulse shows that pulse_en is back.
+        task test_mbist_meet(input bit pulse_off);
             string outcome;
             string outcomes;
+            int steps;
             int mbist_steps;
             int pulse_steps;
             bit reload;
@@ -1986,23 +2001,44 @@ package ptx_bench_pkg;
             // each step reports its first wrong DAC word, in place of the monitor's word-by-word report
             frames_quiet = 1'b1;
             outcomes = "";
+            steps = 0;
             mbist_steps = 0;
             pulse_steps = 0;
-            reload = 1'b1;
+            load_envelope(3, 0.9, 2);
+            load_coef_bank(0, 1, 56);
+            reload = 1'b0;
             for (int half_cycles = -2; half_cycles <= 10; half_cycles++) begin
-                if (reload) begin
+                // With pulse_en low MBIST runs at every step, and a full load each time would pass the bench watchdog.
+                // Only the two words that the MBIST check reads are written again, so that the check sees them change.
+                if (reload && pulse_off) begin
+                    env_write(0, 0, {env_point(1, 0, 3, 0.9, 2), env_point(0, 0, 3, 0.9, 2)});
+                    coef_write(0, 55, coef_value(0, 55, 1));
+                end else if (reload) begin
                     load_envelope(3, 0.9, 2);
                     load_coef_bank(0, 1, 56);
                 end
-                mbist_meet_step(half_cycles, outcome, reload);
+                mbist_meet_step(half_cycles, pulse_off, outcome, reload);
+                steps++;
                 if (outcome == "MBIST") mbist_steps++;
                 if (outcome == "pulse") pulse_steps++;
                 outcomes = {outcomes, (outcomes == "") ? "" : ", ", half_cycles_text(half_cycles), " ", outcome};
             end
             frames_quiet = 1'b0;
-            note($sformatf("trigger against the MBIST start in core cycles from edge 56: %s", outcomes));
-            if (mbist_steps == 0 || pulse_steps == 0)
+            note($sformatf("trigger against the MBIST start in core cycles from edge 56%s: %s",
+                           pulse_off ? ", pulse_en low" : "", outcomes));
+            if (!pulse_off && (mbist_steps == 0 || pulse_steps == 0))
                 fail("bench: the sweep never went from one outcome to the other");
+            if (pulse_off && mbist_steps != steps)
+                fail($sformatf("MBIST ran alone in %0d of %0d steps with pulse_en low", mbist_steps, steps));
+
+            // first pulse after the sweep
+            if (pulse_off) begin
+                load_envelope(3, 0.9, 2);
+                load_coef_bank(0, 1, 56);
+                start_pulse("first pulse after the sweep with pulse_en set again");
+                wait_pulse_end(20.0);
+                expect_events(E_PULSE_DONE, "first pulse after the sweep with pulse_en set again");
+            end
         endtask
 
         // Test modes, driven as a tester would: the pad clock is stopped low whenever a mode pin or rst_n moves,
@@ -2238,7 +2274,8 @@ package ptx_bench_pkg;
                 "interp":       test_interp();
                 "spi_first":    test_spi_first();
                 "mbist":        test_mbist();
-                "mbist_meet":   test_mbist_meet();
+                "mbist_meet":   test_mbist_meet(1'b0);
+                "mbist_meet_off": test_mbist_meet(1'b1);
                 "adc_phases":   test_adc_phases();
                 "odd_gap":      test_odd_gap();
                 "shift_power":  test_shift_power();
