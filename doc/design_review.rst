@@ -259,7 +259,9 @@ The plan of release 1.2 (*PTX specification*, section "Release 1.2: spare cells 
 pairs") was read against the requirements, release 1.1's interface, plan, clock tree, ECO and check
 scripts, working cases through the change and through the first metal-only fix that it is meant to
 allow. F1 to F5 are its findings. F6 to F10 were found while the ECO was built and signed off (runs
-r29 and r30).
+r29 and r30), and F11 in a sweep of a start-MBIST command against the trigger pin; release 1.2 was laid
+out again with its fix (r32). The trial metal-only change of r30 ran on the earlier layout (commit
+39b3286), whose spare groups stand where they stand now.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +354,13 @@ r29 and r30).
        out.
      - sign-off frozen of ``ptx_eco2`` (r29: 5 of 7 with the first table, 7 of 7 in an ``--only``
        run with the second)
+   * - F11
+     - A trigger that rises 1 to 3.5 core cycles after SPI edge 56 of a start-MBIST write starts both
+       the pulse and MBIST: the register file grants the start against the idle state,
+       and the sequencer sees MBIST only by its busy flag, which rises a cycle later. MBIST writes the
+       envelopes under the running pulse and no event tells the host. Releases 1.0 and 1.1 have it.
+     - high
+     - The sequencer's start rule takes mbist_start with mbist_busy, so the trigger is ignored with
+       trigger_ignored. Hosts of releases 1.0 and 1.1 clear CTRL.pulse_en around MBIST.
+     - ``+test=mbist_meet`` (release 1.2) and ``+test=mbist_meet_off`` (every release); the fault
+       ``eco2_mbist_start_ignored`` fails the bench

@@ -509,6 +509,13 @@ and clears MBIST_RESULT. The run takes 2 * (10 * 256 + 10 * 64) = 6,400 cycles a
 compare pipeline. The bench run ``+test=spi_first,mbist`` of r22 measured 6,411 core cycles, which
 is 48.1 us at 7.5 ns.
 
+In release 1.2 a start that meets a trigger gives either MBIST with EVENTS.trigger_ignored or the
+pulse with access_refused. In releases 1.0 and 1.1 a trigger that rises 1 to 3.5 core cycles after
+SPI edge 56 of the start frame starts both, and MBIST then overwrites the envelopes under the
+running pulse. With those releases the host should write CTRL.pulse_en = 0 before step 3 and set it
+again after step 5, so that every trigger is ignored while MBIST runs (bench run
+``+test=mbist_meet_off`` on every release).
+
 
 Power
 =====
@@ -706,8 +713,9 @@ Release 1.2
 
 Release 1.2 is ECO 2 on the routed layout of release 1.1, at level ``ptx_eco2``. It changes no pin,
 pad, supply, scan port, chain or test mode, and no register bit but the revision field of ID. It
-adds spare cells and a revision field that can change in metal, so that the next fix can be a
-metal-only release on the base layers of release 1.2.
+repairs a start-MBIST command that meets a trigger (section MBIST), and it adds spare cells and a
+revision field that can change in metal, so that the next fix can be a metal-only release on the
+base layers of release 1.2.
 
 .. list-table:: ID by release
    :header-rows: 1
@@ -734,7 +742,7 @@ Spare cells for later ECOs
 --------------------------
 
 175 spare groups of 23 cells stand on a grid of 151.2 um over the standard-cell rows, so every
-register has a group within about 150 um of wire (150.8 um at most, run r29). A group holds two
+register has a group within about 150 um of wire (150.8 um at most, run r32). A group holds two
 inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, two drive-4 buffers (one for
 logic, one to split a full clock, scan-enable or reset leaf), a scan flop with reset, a clock gate,
 two hold delay cells, two antenna diodes and five tie-low cells that hold every input. *PTX
@@ -745,13 +753,13 @@ and of each reset net, with its driver and sink count. A metal-only ECO must tak
 clock from a leaf of the root of the logic that it joins, stitch it into a chain of that root's
 scan group, and run again the sign-off's layout checks and the project's scan checks.
 
-The spares add 4.12% to the standard-cell area and 1.15 points to the routed utilization (55.10%).
+The spares add 4.11% to the standard-cell area and 1.15 points to the routed utilization (55.12%).
 They draw leakage only: their inputs are tied low and their outputs are open. In the hand-off
 netlists they are ordinary cells named ``eco2_spare*``.
 
 ``make views`` writes the views of the release 1.2 layout under ``build/ptx_eco2/views/``, beside
 those of releases 1.0 and 1.1, with the same file names, corners and modes and the same read-back.
-On the layout of runs r29 and r31 all 13 were written and read back. The SPEF read-back takes the
+On the layout of run r32 all 13 were written and read back (``make eco2-views``). The SPEF read-back takes the
 2,808 open outputs of the spare cells and the other revision ties as drivers without a load, with
 nothing to annotate.
 
@@ -763,8 +771,10 @@ all checks but the mutant check, as r15 did on the same layout, and r23, r25 and
 the release bars (run r20) fail only on that one. Release 1.1's release run r28 (commit adbefca)
 ran both levels from a clean clone; its sign-off of release 1.1 was killed for want of memory and
 ran again alone in the same clone, and passed all checks but the mutant check. Release 1.2 has had
-no release run yet. Its second whole sign-off, run r31 in a working checkout, gave SIGNOFF OPEN with
-29 checks passed; the mutant check and the parasitics of one spare tie net are open (below).
+no release run yet. Its whole sign-off, run r32 in a working checkout on the layout with the MBIST
+start repair, gave SIGNOFF FAIL with 28 checks passed: one of its four faults could no longer be
+built, and caught 5 of 5 once planted anew in an ``--only`` run, and the mutant check and the parasitics of one spare tie net are open
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -779,7 +789,7 @@ no release run yet. Its second whole sign-off, run r31 in a working checkout, ga
        traced each survivor to where it stops, and none reaches a pin under stimulus that the
        specification allows. The patched copy of release 1.1 gives the same draw and the same seven
        survivors, none in the changed code, and so does that of release 1.2 (control draw 18 of 20).
-     - r22, r25, r28, r29
+     - r22, r25, r28, r32
    * - 1.1
      - the kit's extra DRC rules in the sign-off of ``ptx_eco1``
      - not judged by the sign-off: their deck of 179 front-end rules, which it runs flat on one
@@ -790,9 +800,9 @@ no release run yet. Its second whole sign-off, run r31 in a working checkout, ga
      - r26, r28
    * - 1.2
      - the kit's extra DRC rules in the sign-off of ``ptx_eco2``
-     - left out as for release 1.1 (row ``ptx_eco2:drc``); the clip-by-clip run on release 1.2's
-       GDS is part of ``make signoff`` and has not run yet
-     - r29
+     - left out as for release 1.1 (row ``ptx_eco2:drc``). The kit's extra rule deck run clip by
+       clip on the GDS stands in: 144 of 144 clips ended, 0 markers counted
+     - r32
    * - 1.2
      - the sign-off's parasitics of one spare tie net
      - the check's extraction of the DEF returns ``eco2_spare171_tie2_low`` in two parts, its tie
@@ -800,7 +810,7 @@ no release run yet. Its second whole sign-off, run r31 in a working checkout, ga
        checks pass, and the same extraction of the router's own database gives the net whole
        (``make check-split-nets``, part of release 1.2's own checks). Row ``ptx_eco2:parasitics``,
        with a 'tool:' reason
-     - r29
+     - r29, r31, r32
 
 The reason for each surviving mutant is kept in ``signoff/pending``. The sign-off also leaves some
 things unchecked, and the integrator should know them:
@@ -826,7 +836,7 @@ things unchecked, and the integrator should know them:
    * - 383 of 32,988 compare points of the RTL check (the correlation lane's basis products)
      - checked on 64 runs of 20,000 random cycles rather than proved (r22; 383 of 32,990 for
        release 1.0 in r28; for release 1.1 383 of 32,997 in r25, 344 in r26 and r28; for release
-       1.2 383 of 32,997 in r29)
+       1.2 343 of 9,680 registers' next states in r32)
    * - four crossings listed with a reason but not verified structurally: adc_data, rst_n (twice)
        and the register file's read answer
      - the crossing check takes them on the reason given. The read answer is watched in every run of
@@ -834,8 +844,8 @@ things unchecked, and the integrator should know them:
        stimulus; adc_data and rst_n rest on the board's timing in *PTX interface*
    * - the ECO's search for changed points
      - 20 (r24) and 24 (r25) product points of the lane stayed undecided between the two
-       syntheses within the 900 s budget and were taken as unchanged, and 21 in ECO 2's search
-       (r29); the sign-off's equiv and RTL checks judge each ECO layout again
+       syntheses within the 900 s budget and were taken as unchanged; the sign-off's equiv and RTL
+       checks judge each ECO layout again. ECO 2's search decided every point (r32)
    * - the longest clk_core period of 7.81 ns
      - derived from the frame job, not simulated
    * - production scan patterns

@@ -114,8 +114,10 @@ Pulse sequence
 
 The sequencer has four states: IDLE, PULSE, DRAIN and UPDATE. The trigger pin is synchronized by two
 flops and its rising edge starts a pulse from IDLE or UPDATE when CTRL.pulse_en is 1, the synchronized
-fault level is 0, the converter clock is not lost (release 1.1) and MBIST is not running. A trigger in UPDATE
-that starts a pulse aborts the update first.
+fault level is 0, the converter clock is not lost (release 1.1) and MBIST is not running. From release
+1.2 a trigger in the cycle in which the register file issues an MBIST start is ignored too, because
+MBIST shows busy only from the next cycle. A trigger in UPDATE that starts a pulse aborts the update
+first.
 
 At the start of a pulse the sequencer swaps the banks if the shadow bank is marked valid, and clears the
 mark. It latches PULSE_CFG, so N = env_len_m1 + 1 points, L = interp_m1 + 1, S = N * L frames,
@@ -793,8 +795,9 @@ write, about 60 cycles. At D = 31 that is about 2,200 cycles.
 
 Every choice fits the 20,000-cycle limit, so LANES was set after the first full synthesis to come
 nearest the planned cell count. Two lanes gave 73,147 cells and one lane gives about 58,000, and with one
-lane the figure still leaves about 3,000 cycles of margin. The measured figure of the workload run is
-recorded in the README. UPDATE_CYCLES counts from the DAC side's end-of-pulse report to the last shadow
+lane the figure still leaves about 3,000 cycles of margin. Measured at the pins by
+``+test=update_time`` at D = 31 and C = 256 with one lane, the figure is 16,811 cycles in every release
+(run r32). UPDATE_CYCLES counts from the DAC side's end-of-pulse report to the last shadow
 write, so it reads about one frame and the synchronizer delay less than the figure.
 
 
@@ -944,8 +947,9 @@ Release 1.2: spare cells and revision tie pairs
 ===============================================
 
 Release 1.2 is ECO 2 on the routed database of release 1.1, at level ``ptx_eco2``. Besides the new ID
-read path it places groups of spare cells across the core and makes the revision field of ID
-programmable in metal, so that later fixes can be made in the metal layers alone. The spare groups and
+read path and the sequencer's start rule (section Pulse sequence) it places groups of spare cells
+across the core and makes the revision field of ID programmable in metal, so that later fixes can be
+made in the metal layers alone. The spare groups and
 the revision tie pairs are placed in free sites where fill stood, with every release 1.1 cell locked,
 and no release 1.1 cell moves. *PTX spare map* is generated from the final layout (``make
 eco2-spares-doc``) and lists each group with its cells and its nearest clock, scan-enable and reset
