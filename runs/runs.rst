@@ -355,3 +355,16 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - main and density decks 0; extra rules not run
      - 1.250
      - `r29_eco2.rst`
+   * - r32 release 1.2 laid out again with the MBIST start repair
+     - 749bf36
+     - ECO 2 with the sequencer's new start rule on release 1.1's database; ptx_eco2 SIGNOFF FAIL
+       (faults: ECO 1's trigger fault no longer built on ECO 2's patch, since moved), 28 passed, open
+       mutants and parasitics of one tie net (pending 'tool:'); own checks all passed; figures recorded
+     - 60,894 (ECO netlist)
+     - +0.322
+     - 0
+     - +0.072
+     - 0
+     - main and density decks 0; extra rules clip by clip: 144 of 144 clips, 0 counted
+     - 1.251
+     - `r32_eco2_mbist_repair.rst`
