@@ -766,15 +766,14 @@ nothing to annotate.
 Open at this release
 ====================
 
-Neither release is signed off. Release 1.0's run r22, ``make signoff`` from a clean clone, passed
+No release is signed off. Release 1.0's run r22, ``make signoff`` from a clean clone, passed
 all checks but the mutant check, as r15 did on the same layout, and r23, r25 and r28 repeated it;
 the release bars (run r20) fail only on that one. Release 1.1's release run r28 (commit adbefca)
 ran both levels from a clean clone; its sign-off of release 1.1 was killed for want of memory and
 ran again alone in the same clone, and passed all checks but the mutant check. Release 1.2 has had
-no release run yet. Its whole sign-off, run r32 in a working checkout on the layout with the MBIST
-start repair, gave SIGNOFF FAIL with 28 checks passed: one of its four faults could no longer be
-built, and caught 5 of 5 once planted anew in an ``--only`` run, and the mutant check and the parasitics of one spare tie net are open
-(below).
+no release run yet. Its whole sign-off, run r33 in a working checkout on the layout with the MBIST
+start repair, gave SIGNOFF OPEN with 29 checks passed; the mutant check and the parasitics of one
+spare tie net are open (below).
 
 .. list-table::
    :header-rows: 1

@@ -205,6 +205,35 @@ Views
 ``make eco2-views`` wrote the 13 hand-off views of the new layout and read every one back (pass on
 all 13, the SPEF's 2,808 driver pins without a load among them).
 
+Second whole run (r33)
+----------------------
+
+``make signoff-eco2 SIGNOFF_JOBS=7 SIGNOFF_RECORD=--record`` at commit 6fb9310 on the same layout,
+with the faults planted anew and the bench that adds ``mbist_meet_off``, from 22:40 to 23:48 to the
+verdict, beside a clean-clone CI run for its first 17 minutes:
+
+.. code-block:: text
+
+   OPEN  parasitics   0 of 3 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed, 3866 s
+   OPEN  mutants      1 of 2 items passed, 3973 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 116 s
+   SIGNOFF OPEN ptx_eco2 (not signed off): 29 passed; open: mutants, parasitics; not applicable:
+   rebuilt, levels, record
+
+Every figure equals r32's, and ``runs/signoff.csv`` was written again unchanged. A dry run of
+``make signoff`` (``make -n``) during this run executed the recipe lines that call make again, as
+make does under -n: it started a sign-off of release 1.0 beside r33, which was stopped after 21
+minutes and its partial folder removed, and a second sign-off of release 1.2, which the sign-off
+command refused because r33 held the folder. That second start truncated r33's log, so its verdict
+and figures above are read from r33's report (``report.json``).
+
+The own checks after it all passed again with r32's figures (skew 0.296 / 0.272 ns, hold share 1.26%
+and 1.72%, scan simulation 66 passed, 0 failed), and the read-answer assertion now held in every run
+of the bench with ``mbist_meet_off``. ``make signoff-eco2`` took 84 minutes in all.
+
 Not done
 --------
 

@@ -368,3 +368,15 @@ the sign-off command writes it (``make signoff SIGNOFF_RECORD=--record``).
      - main and density decks 0; extra rules clip by clip: 144 of 144 clips, 0 counted
      - 1.251
      - `r32_eco2_mbist_repair.rst`
+   * - r33 release 1.2, second whole sign-off of the repaired layout
+     - 6fb9310
+     - ptx_eco2 SIGNOFF OPEN (mutants; parasitics of one tie net, pending 'tool:'), 29 passed, faults
+       5 of 5; figures as r32, recorded
+     - 60,894 (ECO netlist)
+     - +0.322
+     - 0
+     - +0.072
+     - 0
+     - main and density decks 0
+     - 1.251
+     - `r32_eco2_mbist_repair.rst`
